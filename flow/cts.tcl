@@ -70,6 +70,106 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
   -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 20 \
   -sink_clustering_max_diameter 60 -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder puts the registers that its clustering leaves over in a
+# bank on one last leaf net, however far apart they stand. In run 07 three
+# such nets of fine banks 0, 1 and 5 spanned 102 to 107 um against the 60 um
+# asked for, and 4 of their clock pins reached 67 ps of slew at TT against
+# 60 ps; this stage's estimate gave the same 67 ps. A leaf net whose registers
+# span more than 60 um in x or y is split at the widest gap between them along
+# its longer side, again until each part spans 60 um or less. Each new part
+# gets a leaf buffer of the first one's size, driven from the same net at the
+# same level, at the centre of its registers, and the first buffer moves to
+# the centre of the part that it keeps.
+set leaf_span [expr {60 * $dbu}]
+proc split_leaf {sinks span} {
+  foreach axis {0 1} {
+    set values [lmap sink $sinks {lindex $sink $axis}]
+    set extent($axis) [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  if {$extent(0) <= $span && $extent(1) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$extent(0) >= $extent(1) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [split_leaf [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [split_leaf [lrange $sorted $cut end] $span]]
+}
+proc sink_centre {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 0]
+    incr y [lindex $sink 1]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        set leaf 0
+      }
+      set box [$inst getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || [llength $sinks] < 2} {
+    continue
+  }
+  set parts [split_leaf $sinks $leaf_span]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  set source [[$driver findITerm A] getNet]
+  set described {}
+  set index 0
+  foreach part $parts {
+    set centre [sink_centre $part]
+    lappend described "[llength $part] at [format %.1f [expr {[lindex $centre 0] / double($dbu)}]]"
+    if {$index == 0} {
+      $driver setLocation {*}$centre
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part$index]
+      set part_net [odb::dbNet_create $block [$net getName]_part$index]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $part_net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      $buffer setLocation {*}$centre
+      $buffer setPlacementStatus PLACED
+    }
+    incr index
+  }
+  incr split_leaves
+  puts "leaf net [$net getName] split into [llength $parts]: registers [join $described {, }] um"
+}
+puts "leaf nets split: $split_leaves"
+
 # An ICGx1 cannot drive the 50 fF of a macro's two clock pins, so each macro
 # gets a BUFx12f of its own, beside its clock pins in the channel that they
 # face. It hangs on the net that the root buffer of the gate's tree drives,
