@@ -11,11 +11,17 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 # Each bank's gate stands at the centre of its registers, so that its tree
-# starts where its registers are.
+# starts where its registers are. The gates are SLVT of size 3, since a gated
+# branch is the deepest of the tree and the tree builder balances the ungated
+# registers to it. With synthesis's RVT ICGx1 the last register was clocked
+# 333 ps after the edge at SS at this stage, with 62 ps of skew, and with the
+# SLVT ICGx3 296 ps, with 49 ps (run 10).
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
+  $gate swapMaster $gate_master
   set x 0
   set y 0
   set registers 0

@@ -13,13 +13,14 @@ CHECKS_OPENROAD = openroad -exit -no_init -threads 4
 # cell models
 # Models come from the slow Liberty of every flavour, as the flow reads it. The
 # kit's own Verilog covers RVT alone and uses UDPs, which Verilator rejects.
-# ICGx1 has no Liberty function and takes the model in tb/cells.
+# The clock gates have no Liberty function and take the models in tb/cells:
+# ICGx1 RVT of synthesis and ICGx3 SLVT of the clock tree stage.
 CHECKS_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECKS_LIBERTY_DIR)/asap7sc7p5t_, \
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 CHECKS_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
-CHECKS_MODELS = $(CHECKS_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+CHECKS_MODELS = $(CHECKS_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICGx3_ASAP7_75t_SL.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
 $(CHECKS_CELLS): mk/checks.mk
 	@mkdir -p $(@D)
