@@ -34,6 +34,8 @@ step scan-shift-bad-input make scan-shift-fails
 step handoff-bad-input make handoff-check-fails
 step gate-check make gate-check
 step gate-check-bad-input make gate-check-fails
+step reset-check make reset-check
+step reset-check-bad-input make reset-check-fails
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -2,6 +2,9 @@ module hbin_gate_tb;
 
   hbin_tb bench ();
 
+  // reaches the bench by upward name
+  hbin_reset_rule reset_rule ();
+
   // bank ports and gate enables, fine banks first
   logic [17:0] gate_request;
   logic [17:0] gate_clear;
