@@ -103,6 +103,17 @@ reads inside the design, and the mutant check builds the bench against the flatt
 which the banks' hierarchy does not exist. With the check placed in ``hbin_tb``, the bench check
 failed and the mutant check could not build the bench.
 
+Reset rule check
+~~~~~~~~~~~~~~~~
+
+The interface resets every register behind the ports at edge r + 2 (interface specification,
+section Reset), and most of those registers do not show at the ports in the cycle that follows. The
+same top therefore holds 154 registers with a synchronous reset to their reset value at every edge
+at which their own unit sampled its local reset low: the valid flags, counters, pointers and
+epochs of the ingress, level selector, issue stage, propagation unit, coalescers, lanes, banks and
+egress, and ``prim_ready`` against the first reset stage, one edge earlier. Data registers without
+a reset are not held. Each register is reported once, by name, as an error of the bench.
+
 Workload
 --------
 
@@ -311,10 +322,15 @@ sim-one TEST=NAME SEED=N`` runs one test. The bench check of the sign-off comman
 same entries from ``design.json``.
 
 ``make gate-check`` builds ``hbin_gate_tb`` with the flags of ``make sim`` and ``--top-module
-hbin_gate_tb``, from the same files with ``tb/hbin_gate_tb.sv`` added last, and runs
-``+test=workload`` and ``+test=clear_config``. ``make gate-check-fails`` runs the same on a copy of
+hbin_gate_tb``, from the same files with ``tb/hbin_reset_rule.sv`` and ``tb/hbin_gate_tb.sv`` added
+last, and runs ``+test=workload``, ``+test=clear_config`` and ``+test=reset``. ``make reset-check``
+runs the same build, whose runs judge both rules. ``make gate-check-fails`` runs them on a copy of
 the RTL whose bank gate enables are tied high (``tests/cases/gate_always_open.sed``) and requires
-both runs to fail with the check's message. CI runs both.
+every run to fail with the gate rule's message and none with the reset rule's. ``make
+reset-check-fails`` runs them on a copy in which lane 3's tag valid bits keep shifting through
+reset and the level selector's propagation slot valid flag is never reset
+(``tests/cases/reset_missing.sed``, mutants 26 and 106 below), and requires the reset run to name
+both registers and no other. CI runs all four.
 
 Not checked
 -----------
@@ -332,8 +348,11 @@ Not checked
 * Latency is not bounded for sets that were held by ``rec_ready``.
 * ``scan_out`` and scan shift are not exercised by this testbench.
 * The data on a lane whose ``rec_valid`` is low is not defined by the interface and is not checked.
-* The bank clock gates are checked only by ``hbin_gate_tb`` in ``make gate-check``, on two runs,
-  and not by ``make sim`` or the sign-off command.
+* The bank clock gates and the reset of internal registers are checked only by ``hbin_gate_tb``
+  in ``make gate-check``, on three runs, and not by ``make sim`` or the sign-off command.
+* The reset run puts no clear and no dropped primitive in flight at a reset edge, so the reset rule
+  never sees ``slot_dropped``, ``mid_clear`` or the lanes' ``bank_clear`` set when a reset arrives.
+  The units' own local reset flops have no reset and are not held by the rule.
 * Simulation is two-state and without delays.
 
 Results
@@ -383,18 +402,20 @@ mutant. Before the additions to the coalescer and reset runs described above, th
 23 and 16 on an earlier revision. The coalescer run catches the faults that act at one entry
 position (a lost merge, the age order, the bound or the word of a waiting entry), and the reset run
 catches a coalescer free count and a fine bank write enable that miss the reset. The three
-survivors change no record that the interface defines. Mutants 26 and 100 are argued below and
-have no test. The mutant check of ``make signoff`` on the same RTL drew one control mutant more
-that survived, 106, the reset of the level selector's new propagation copy of the slot valid flag,
-which is argued below and has no test either. Mutant 99, which holds fine bank 10's gate enable at 1, survives the mutant check
-because the check runs the bench alone, and is caught by the clock gate check, whose failure on
-gates that never close CI shows on every landing (``make gate-check-fails``).
+survivors change no record that the interface defines. The mutant check of ``make signoff`` on
+the same RTL drew one control mutant more that survived, 106, the reset of the level selector's
+propagation copy of the slot valid flag. Mutants 26 and 106 leave a register out of reset, which no
+record shows, and are caught by the reset rule check: ``make reset-check-fails`` applies both to
+one copy of the RTL and requires the check to name both registers, on every landing. Mutant 99,
+which holds fine bank 10's gate enable at 1, is caught by the clock gate check in the same way
+(``make gate-check-fails``). These three survive the mutant check because it runs the bench alone.
+Mutant 100 is argued below and has no test.
 
 ======= ================================= ========================================== ===================
 Mutant  Change                            Why no record shows it                     Status
 ======= ================================= ========================================== ===================
-26      lane 3's tag valid bits not       The tag pipe keeps shifting through the    argued, not tested
-        reset                             local reset, so at most four stale valid
+26      lane 3's tag valid bits not       The tag pipe keeps shifting through the    caught by the reset
+        reset                             local reset, so at most four stale valid   rule check
                                           bits leave it, the last at edge r + 6.
                                           The lane's return register drops those
                                           that leave while the local reset is low,
@@ -424,8 +445,8 @@ Mutant  Change                            Why no record shows it                
                                           direct update. A coalescer therefore
                                           never holds more than twelve entries,
                                           which the runs reach.
-106     the propagation copy of the       In the first reset edge of the level       argued, not tested
-        slot valid flag not reset         selector, the copy can still take the
+106     the propagation copy of the       In the first reset edge of the level       caught by the reset
+        slot valid flag not reset         selector, the copy can still take the      rule check
         (level selector)                  packet that the ingress loaded one edge
                                           before. The propagation unit, the coarse
                                           store and the banks take their local
@@ -440,7 +461,9 @@ Mutant 99 was applied by hand to a scratch copy of the RTL and built with the RT
 as in the mutant check. Each of the eleven runs of ``hbin_gate_tb`` failed at edge 9, the first
 cycle after reset in which fine bank 10 is idle, with ``clock gate of fine bank 10 enabled with no
 request, write, clear or reset pending``. ``hbin_tb`` alone passed every run on the same copy, and
-``hbin_gate_tb`` passed every run on the unchanged RTL.
+``hbin_gate_tb`` passed every run on the unchanged RTL. Mutants 26 and 106, applied as the mutant
+check states them, stop the reset run of ``hbin_gate_tb`` at edge 51, the first reset in traffic,
+with ``hbin.g_lane[3].lane.tag_valid is 'he`` and ``hbin.level_select.prop_slot_valid is 'h1``.
 
 Each sequence added for the mutant check was first run against the surviving mutants applied by hand
 to a scratch copy of the RTL, with the RTL assertions off as in the mutant check and with every
