@@ -9,12 +9,14 @@ a clean clone after RTL freeze, and run 06 the clock tree trials on one placed d
 it. Runs 07 and 08 are ``make signoff`` on clean clones into empty build folders. Run 09 is ``make
 signoff`` in the build folder of run 07, with the flow of run 07 and the hand-off set. Its stages up
 to the routed and extracted database were found up to date by their content and kept, and the ECO
-stages, the hand-off set, the sign-off run and the own checks ran again.
+stages, the hand-off set, the sign-off run and the own checks ran again. Runs 10 and 11 are ``make
+signoff`` on clean clones into empty build folders. Run 10 was stopped in its ECO stage by the
+kernel for lack of memory, and its DRC column is the router's count after detailed routing.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
 on extracted wires with propagated clocks. Area is the design area that OpenROAD reports less the
-6,086 um2 of macros, so taps are included and fill is not. For runs 07 and 09 it is the sign-off
+6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09 and 11 it is the sign-off
 command's cell area. DRC is the sign-off command's count.
 
 =========================== =========== ========= ========== ====== ========== ===== ==========
@@ -35,9 +37,13 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             failed
 ``09_release``              sign-off,   +4.7      0          +4.3   0          0     10,163
                             open
+``10_leaf_split``           ECO stage,  -         -          -      0          0     -
+                            stopped
+``11_slvt_gates``           sign-off,   +5.6      0          +5.0   0          0     10,160
+                            passed
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
-The sign-off figures of run ``09_release`` are in ``signoff.csv``, written by ``signoff run
+The sign-off figures of run ``11_slvt_gates`` are in ``signoff.csv``, written by ``signoff run
 --record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
-``hbin_routed.png`` the routed layout of run ``09_release`` (cells, flops, macros, the M9
+``hbin_routed.png`` the routed layout of run ``11_slvt_gates`` (cells, flops, macros, the M9
 supply straps and the pins; fill left out).
