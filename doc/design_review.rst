@@ -209,3 +209,19 @@ on the changed RTL. They have not yet run on its synthesized or routed netlist.
        report and fail on any marker, after the ECO stage has routed the marked nets again up to
        twice.
      - router report of every routing stage; sign-off routing and DRC checks
+   * - 6
+     - The tree builder put the registers that its clustering left over in a bank on one last leaf
+       net, however far apart. Three such nets of fine banks 0, 1 and 5 spanned 102 to 107 um, and
+       4 clock pins reached 67.4 ps of slew at TT against 60 ps.
+     - medium
+     - The tree stage splits every leaf net whose registers span more than 60 um at the widest
+       gap between them, with a leaf buffer of the same size for each new part.
+     - sign-off clock pin slew at TT (38.1 ps in run ``11_slvt_gates``)
+   * - 7
+     - The bank clock gates were the RVT ``ICGx1`` of synthesis, about 30 ps of the deepest branch
+       of the tree, and the last register was clocked 316 ps after the edge at SS against an aim of
+       300 ps.
+     - low
+     - The tree stage gives the 19 gates the SLVT master of size 3 before the tree is built.
+     - own clock tree check (282.2 ps and 53.4 ps of skew in run ``11_slvt_gates``); sign-off
+       ``equiv`` and ``gatesim``

@@ -8,10 +8,12 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-The block is not signed off. Its sign-off run ends with 4 clock pins over the slew limit of 60 ps
-at TT, and the clock tree misses its aims for insertion delay, skew and hold buffers. All of these
-are listed as pending in the sign-off configuration. Every figure below that comes from a run names
-it. They are figures of run 09_release, which keeps the routed layout of run 07_closure on the
+The block is signed off by the sign-off command, which ends in SIGNOFF PASS in run 11_slvt_gates.
+In that run the clock pin slew at TT is 38.1 ps at most, against the limit of 60 ps. The project's
+own clock tree check meets its aims for insertion delay (282.2 ps, aim 300 ps), skew (53.4 ps, aim
+60 ps) and port register skew (21.8 ps, aim 30 ps). It misses its aim for hold buffers, with 1,048
+against fewer than 1,000, which is listed as pending in the sign-off configuration. Every figure
+below that comes from a run names it. They are figures of run 11_slvt_gates, a clean run on the
 frozen outline. Figures that rest on the macros' typical-only views are marked as estimates.
 
 Hand-off set
@@ -68,15 +70,15 @@ without derates.
 =================================== ================= ================= =================
 Insertion delay, rise and fall (ps) SS                FF                TT
 =================================== ================= ================= =================
-earliest register                   204.3, 207.4      135.3, 138.4      159.3, 162.4
-latest register                     290.7, 297.1      187.9, 193.1      221.2, 227.8
+earliest register                   188.0, 194.2      127.9, 131.9      149.1, 153.8
+latest register                     258.3, 272.5      177.8, 185.5      205.4, 215.4
 =================================== ================= ================= =================
 
-Figures of run 09_release.
+Figures of run 11_slvt_gates.
 
-The port budgets of the SDC count from ``g_fine[13].bank.epoch[0]$_SDFF_PN0_/CLK``, whose clock
-arrives 237.4 ps after the edge at ``clk`` at SS and 153.3 ps at FF (early arrival with the block's
-derates, run 09_release).
+The port budgets of the SDC count from ``g_fine[13].bank.read_bound[35]$_DFF_P_/CLK``, whose clock
+arrives 220.8 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
+11_slvt_gates).
 
 Port timing
 -----------
@@ -106,35 +108,35 @@ the bits of each port, and clock to output is taken at 5.76 fF.
 =============================== ============== ============== ============== ==============
 Port (ps)                       Setup SS       Hold SS        Setup FF       Hold FF
 =============================== ============== ============== ============== ==============
-``prim_data``                   123            168            23             126
-``prim_valid``                  153            123            30             115
-``rst_n``                       -79            124            -89            116
-``rec_ready``                   141            149            65             127
-``scan_en``                     1,739          166            1,219          109
-``scan_in``                     -61            189            -78            130
+``prim_data``                   147            152            43             118
+``prim_valid``                  179            120            48             108
+``rst_n``                       -81            122            -84            110
+``rec_ready``                   161            144            79             119
+``scan_en``                     1,777          176            1,220          117
+``scan_in``                     -48            165            -72            119
 =============================== ============== ============== ============== ==============
 
 =============================== ============== ==============
 Clock to output (ps)            SS             FF
 =============================== ============== ==============
-``prim_ready``                  434            260
-``rec_valid``                   474            280
-``rec_data``                    480            281
-``scan_out``                    548            322
+``prim_ready``                  408            243
+``rec_valid``                   446            263
+``rec_data``                    454            265
+``scan_out``                    529            314
 =============================== ============== ==============
 
-Figures of run 09_release.
+Figures of run 11_slvt_gates.
 
 On the extracted database, in one session per mode and corner, the block meets its budgets.
 
 =========== ================== ================== ================== ==================
 Mode        Setup SS (ps)      Hold SS (ps)       Setup FF (ps)      Hold FF (ps)
 =========== ================== ================== ================== ==================
-func        +4.7               +19.8              +222.5             +2.0
-shift       +848.0             +19.8              +1,500.1           +2.0
+func        +5.6               +28.5              +217.1             +5.0
+shift       +830.6             +20.3              +1,507.6           +5.0
 =========== ================== ================== ================== ==================
 
-Figures of run 09_release. Paths that start or end at a macro rest on its typical-only view
+Figures of run 11_slvt_gates. Paths that start or end at a macro rest on its typical-only view
 with 10% derate, so their slacks are estimates.
 
 Reset
@@ -239,16 +241,16 @@ The block has one supply pair, VDD and VSS at 0.7 V. Its supply pins are the M9 
 1.6 um wide and running the height of the core, in pairs repeating every 21.6 um. Measured from the
 west edge of the outline, the VSS straps are centred at 6.16 + 21.6 k um and the VDD straps at
 9.36 + 21.6 k um, for k from 0 to 9, on the outline of 223.560 x 149.040 um with the core 2.16 um
-inside it (run 09_release). M8 straps of the same size lie beneath them. The chip's M9 grid joins
-the block on these straps at the same pitch and offset. Inside, the grid runs down through M7, M6
-and M5 straps to the M1 and M2 rails, and the M5 straps over each macro join the macro's M4 supply
-pins.
+inside it (run 11_slvt_gates). M8 straps of the same size lie beneath them. The chip's M9 grid
+joins the block on these straps at the same pitch and offset. Inside, the grid runs down through
+M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps over each macro join the macro's M4
+supply pins.
 
 The block is budgeted 2% of the supply, 14 mV, of static drop on each rail, measured from its M9
 pins. The drop of the chip's grid adds to it, so the chip keeps its own share apart.
 
 =========================================== ======================================================
-Figure                                      Run 09_release
+Figure                                      Run 11_slvt_gates
 =========================================== ======================================================
 static drop from the M9 pins, estimate      VDD 1.39% (9.75 mV), VSS 1.41% (9.88 mV)
 power on the throughput workload at TT,     94.3 mW a copy, of which macros 68.2 mW and leakage
@@ -270,18 +272,18 @@ Chains      Flops       ``scan_out[i]`` gives the data of ``scan_in[i]``
 12 to 15    833 each    inverted
 =========== =========== ==================================================
 
-Figures of run 09_release, 13,340 scan flops in all.
+Figures of run 11_slvt_gates, 13,340 scan flops in all.
 
-``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,739 ps at SS is more than a
+``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,777 ps at SS is more than a
 functional cycle, so it changes only while the clock runs at the shift period, and the chip holds it
-low in the functional mode. Its hold is 166 ps at SS and 109 ps at FF (run 09_release).
+low in the functional mode. Its hold is 176 ps at SS and 117 ps at FF (run 11_slvt_gates).
 
 What was run
 ------------
 
-The hand-off set was written by ``make signoff`` in run 09_release from the database of its second
-ECO stage, which has the checksum of the same stage's database in run 07_closure. The check that
-``make handoff-check`` runs passed on the set, and OpenROAD read back its LEF and its three timing
-models without error. The database was not extracted again to compare the SPEF. The set has not
-been read by a chip-level flow, no copy has been placed or routed at chip level, and the chip's
-grid and drop have not been analysed with the block.
+The hand-off set was written by ``make signoff`` in run 11_slvt_gates on a clean clone of the
+repository, from the database of its second ECO stage. The check that ``make handoff-check`` runs
+passed on the set, and OpenROAD read back its LEF and its three timing models without error. The
+database was not extracted again to compare the SPEF. The set has not been read by a chip-level
+flow, no copy has been placed or routed at chip level, and the chip's grid and drop have not been
+analysed with the block.

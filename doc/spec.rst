@@ -139,8 +139,10 @@ in flight, which live three cycles, so three bits are enough for clears on every
 Clock gate
 ~~~~~~~~~~
 
-Each bank has one ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hbin_clock_gate``. Its enable is the
-request, the clear, any stage of the pipeline or forwarding entry in flight, and the local reset.
+Each bank has one clock gate behind the wrapper ``hbin_clock_gate``, an ``ICGx1_ASAP7_75t_R`` in the
+RTL and the synthesized netlist and an ``ICGx3_ASAP7_75t_SL`` from the clock tree stage on. Its
+enable is the request, the clear, any stage of the pipeline or forwarding entry in flight, and the
+local reset.
 The clear is part of the enable because an idle bank must still clear its valid flops, and the
 reset is part of it so that every gated register sees its synchronous reset. The test enable is
 ``scan_en``. The gated clock drives the macro's ``rclk`` and ``wclk`` and every bank register except
@@ -229,10 +231,14 @@ paths are timed there, and hold is repaired with ``scan_en`` free.
 
 The clock tree is built after placement. Each bank's gate is placed at the centre of its registers,
 and the tree builder balances the levels of the gated branches against the ungated registers with
-SLVT buffers, each leaf buffer taking up to 20 registers within 60 um. A buffer beside the ``clk``
-pin drives the roots of both trees, so the driving cell at the port sees one input. The figures of
-run ``06_clock_tree`` at SS before repair are 313 ps to the last register, 41 ps between the
-earliest and the latest register and 15 ps across the port registers.
+SLVT buffers, each leaf buffer taking up to 20 registers within 60 um. The registers that the
+clustering leaves over in a bank share one last leaf, so a leaf whose registers span more than
+60 um is split at its widest gap, with a buffer of the same size for each part. The gates are given
+the SLVT master of size 3 before the tree is built, since a gated branch is the deepest path of the
+tree. A buffer beside the ``clk`` pin drives the roots of both trees, so the driving cell at the
+port sees one input. On the routed and extracted design of run ``11_slvt_gates`` at SS, the last
+register is clocked 282 ps after the edge, 53 ps after the earliest, and the port registers lie
+within 22 ps.
 
 There are 19 clock gates: one per bank and one for the record buffer. An ICGx1 cannot drive two
 25 fF macro clock pins, so each macro's ``rclk`` and ``wclk`` hang on one BUFx12f buffer on the gated
