@@ -100,9 +100,13 @@ other register inputs                                           3
 =============================================================== ========
 
 The 10 ps margin of repair before routing was kept, since the block ends with 5.0 ps of hold at FF
-and a chip that times it flat may see a few ps less. Ordering each chain's leaf nets by clock
-arrival as well as by distance could remove part of the scan share, at the cost of longer scan
-wires. It was not tried.
+and a chip that times it flat may see a few ps less.
+
+After the run, the restitch of the chains was tried with each step to a leaf net whose mean clock
+arrival is more than 5 ps later than the current one's charged 1 um or 3 um of distance per ps, so
+that links between leaf nets run from later to earlier clocks where a near leaf allows. On the
+placed database of this run, four threads, the tree stage's hold repair then inserted 956 and 938
+buffers, against 927 with the chains ordered by distance alone, so the change was dropped.
 
 The net of 115 loads that sent run 10's ECO stage into a new route (``net7617``) reads 267.3 ps at
 SS on this run's extracted wires, and the worst signal net 286.6 ps (``net7620``, 58 loads), both
