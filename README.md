@@ -112,7 +112,9 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 - Hold buffers: 1,048 in the routed netlist against an aim of fewer than 1,000 (927 at the tree
   stage, 92 in shift mode, 29 after global routing). The chains end on logic between registers on
   different leaf nets (648), scan inputs between leaf nets (180), the primitive bus register (130)
-  and macro write data inputs (87). The row stands in `signoff/pending`, and `make signoff` exits
+  and macro write data inputs (87). SLVT clock gates took the count from 1,078 to 1,048, and chains
+  restitched to favour links towards earlier-clocked leaf nets gave more buffers at the tree stage
+  (record of run `11_slvt_gates`). The row stands in `signoff/pending`, and `make signoff` exits
   non-zero because of it.
 - Margins are thin: setup +5.6 ps at SS and hold +5.0 ps at FF. A chip that times the block flat
   may see a few ps less hold.
