@@ -67,7 +67,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make ci` | the test command of every landing (below) |
 
 The flow runs on 8 threads. `make signoff` took 82 minutes from a clean clone in run
-`11_slvt_gates`: synthesis and placement about 12 minutes, detailed routing 38 minutes in 26 GB,
+`11_slvt_gates`: synthesis and placement about 10 minutes, detailed routing 38 minutes in 26 GB,
 the ECO stages 4 minutes when they route nothing again (54 minutes in run `08_clock_slew_eco`, when
 they did), the hand-off set about 9 minutes and the sign-off run about 12 minutes. A detailed route
 takes up to 29 GB, so two at once, or a detailed route beside an ECO stage's route, do not fit in
