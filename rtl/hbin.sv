@@ -99,7 +99,7 @@ module hbin
   );
 
   // issue
-  logic [1:0][4:0]      coal_free;
+  logic [1:0][COALESCER_COUNT_BITS-1:0] coal_free;
   logic                 set_done;
   logic [3:0]           lane_valid;
   logic [3:0][1:0]      lane_target;

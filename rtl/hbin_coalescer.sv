@@ -1,4 +1,6 @@
-module hbin_coalescer (
+module hbin_coalescer
+  import hbin_pkg::*;
+(
   input  logic                 clk,
   input  logic                 rst_local_n,
   input  logic                 clear,
@@ -14,10 +16,11 @@ module hbin_coalescer (
   output logic [5:0]           request_word,
   output logic [1:0]           request_mask,
   output logic [1:0][31:0]     request_bound,
-  output logic [4:0]           free_count
+  output logic [COALESCER_COUNT_BITS-1:0] free_count
 );
 
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = COALESCER_ENTRIES;
+  localparam int BITS = COALESCER_COUNT_BITS;
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
   localparam logic [31:0] EMPTY_BOUND = {16'h0000, 16'hffff};
 
@@ -284,27 +287,28 @@ module hbin_coalescer (
   // free entries after the edge
   always_ff @(posedge clk) begin
     if (!rst_local_n || clear) begin
-      free_count <= 5'(ENTRIES);
+      free_count <= BITS'(ENTRIES);
     end else begin
-      free_count <= free_count + 5'(|leave) - 5'(allocate[0]) - 5'(allocate[1]);
+      free_count <= free_count + BITS'(|leave) - BITS'(allocate[0]) - BITS'(allocate[1]);
     end
   end
 
   // checks
-  logic [4:0] free_total;
+  logic [BITS-1:0] free_total;
 
   always_comb begin
     free_total = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      free_total = free_total + 5'(free[i]);
+      free_total = free_total + BITS'(free[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_local_n) begin
       assert (free_count == free_total);
-      assert (!(|insert_valid) || |free);
-      assert (!(&insert_valid) || lowest_free != highest_free);
+      // no insert finds its coalescer full: each insert of a slot takes a spare entry of its own,
+      // whether or not it hits (specification, Reservation)
+      assert (free_total >= BITS'(insert_valid[0]) + BITS'(insert_valid[1]));
       assert (!(take_valid && |insert_valid));
       assert (!take_valid || take_mask != 2'b00);
       assert (!insert_valid[0] || insert_mask[0] != 2'b00);

@@ -13,7 +13,7 @@ module hbin_issue
   input  logic                    prop_slot_valid,
   input  prop_slot_t              prop_slot,
   input  logic                    slot_dropped,
-  input  logic [1:0][4:0]         coal_free,
+  input  logic [1:0][COALESCER_COUNT_BITS-1:0] coal_free,
   input  logic                    set_done,
   input  logic                    issue_busy,
   output logic [3:0]              lane_valid,
@@ -89,7 +89,10 @@ module hbin_issue
 
   // prim_ready
   // both outcomes settle before the port does
-  assign coalescer_room = coal_free[0] >= 5'(COALESCER_RESERVE) && coal_free[1] >= 5'(COALESCER_RESERVE);
+  // each coalescer holds at most COALESCER_ADMIT live entries
+  localparam int ROOM = COALESCER_ENTRIES - COALESCER_ADMIT;
+
+  assign coalescer_room = coal_free[0] >= COALESCER_COUNT_BITS'(ROOM) && coal_free[1] >= COALESCER_COUNT_BITS'(ROOM);
   assign ready_held = !rst_local_n || (!split_found && coalescer_room && credit_held < 8'(SET_CAPACITY));
   assign ready_taken = !rst_local_n || (!split_found && coalescer_room && credit_held < 8'(SET_CAPACITY - 1));
   assign port_primitive = prim_valid && prim_ready && prim_kind == 2'd0;

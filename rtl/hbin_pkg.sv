@@ -7,9 +7,15 @@ package hbin_pkg;
   // 128 buffer rows plus the skid and output registers
   localparam int SET_CAPACITY = 130;
 
-  // two coalescer inserts for each of four primitives: the stage-1 and
-  // ingress registers, the one on the port and the next one accepted
-  localparam int COALESCER_RESERVE = 8;
+  // Coalescer depth and reservation (specification, Coalescer and
+  // Reservation). prim_ready is high only while each coalescer holds at most
+  // COALESCER_ADMIT live entries. Up to four primitives insert after that
+  // decision; each of the first three adds at most one live entry net, since
+  // its slot also drains one, and the fourth allocates two entries before the
+  // entry that drains in its slot is free: 8 + 3 + 2 = 13.
+  localparam int COALESCER_ENTRIES = 13;
+  localparam int COALESCER_ADMIT = 8;
+  localparam int COALESCER_COUNT_BITS = $clog2(COALESCER_ENTRIES + 1);
 
   // lane targets
   localparam logic [1:0] TARGET_FINE = 2'd0;

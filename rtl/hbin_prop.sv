@@ -1,4 +1,6 @@
-module hbin_prop (
+module hbin_prop
+  import hbin_pkg::*;
+(
   input  logic                      clk,
   input  logic                      rst_sync_n,
   input  logic                      iss_clear,
@@ -19,7 +21,7 @@ module hbin_prop (
   output logic [1:0][63:0]          mid_req_bound,
   output logic [1:0]                mid_clear,
   output logic [3:0][31:0]          coarse_res,
-  output logic [1:0][4:0]           coal_free
+  output logic [1:0][COALESCER_COUNT_BITS-1:0] coal_free
 );
 
   // local reset

@@ -29,6 +29,7 @@ uncertainty_ns = [0.008, 0.028]
 name = ["prim_valid", "prim_data", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["prim_ready"]
@@ -46,30 +47,36 @@ load_ff = 6.0
 name = ["rec_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["prim_valid", "prim_data", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["prim_ready"]
 modes = ["shift"]
 output_ns = [0.0, 0.38]
+load_ff = 2.0
 
 [[timing.port]]
 name = ["rec_valid", "rec_data"]
 modes = ["shift"]
 output_ns = [0.0, 0.47]
+load_ff = 6.0
 
 [[timing.port]]
 name = ["rec_ready"]
 modes = ["shift"]
 input_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_in", "scan_en"]
 input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]

@@ -81,7 +81,7 @@ module hbin_reset_rule;
               bench.dut.prop.mid[index].coalescer.entry_mask, '0);
         check($sformatf("hbin.prop.mid[%0d].coalescer.age", index), bench.dut.prop.mid[index].coalescer.age, '0);
         check($sformatf("hbin.prop.mid[%0d].coalescer.free_count", index),
-              bench.dut.prop.mid[index].coalescer.free_count, 16);
+              bench.dut.prop.mid[index].coalescer.free_count, hbin_pkg::COALESCER_ENTRIES);
       end
     end
   end
