@@ -19,13 +19,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is frozen with the RTL. It holds the macros and the cells of
-# routed run 04_flow_repairs (10,724.7 um2 of cells and taps, fill left out,
-# and 6,086.1 um2 of macros) at 53% utilization. The die, which is the outline
-# in the abstract, is exactly 1.5 times wider than tall: 223.560 x 149.040 um,
-# with the core on the row and site grid (536 rows, 4,060 sites).
-set core_width 219.240
-set core_height 144.720
+# The outline holds the macros and the routed cells at 53% utilization. The
+# routed cells are estimated from synthesis with the growth of release 1.1
+# (8,780.0 um2 synthesized, 10,329.2 um2 routed with taps, fill left out):
+# 8,421.1 um2 synthesized give 9,906.9 um2, which with 6,086.1 um2 of macros
+# need a core of 30,175.5 um2. The die, which is the outline in the abstract,
+# is exactly 1.5 times wider than tall, and the core inside its margin is on
+# the row and site grid, so the row count is even and the site count is 7.5
+# times the rows plus 40. The nearest such core has 522 rows of 3,955 sites:
+# core 213.570 x 140.940 um, die 217.890 x 145.260 um.
+set core_width 213.570
+set core_height 140.940
 set core_area [expr {$core_width * $core_height}]
 
 puts [format "macros: %d, %.1f um2" $macro_count $macro_area]

@@ -21,6 +21,13 @@ report_tns -min
 # met the 320 ps slew limit on these estimates and missed it by up to 10% once extracted,
 # and detailed routing cost about 10 ps of setup slack beyond these estimates,
 # so slew keeps a margin of 20% and setup one of 10 ps.
+# The placement and global route estimates miss the resistance of a net with
+# many loads in a small area. In run 10 a net of 115 loads, estimated at 141 ps,
+# reached 321 ps on its extracted wires against the slew limit of 320 ps, and
+# the repair that followed routed the block again. Repair therefore splits any
+# net of more than 64 loads. The limit is set for repair only and is not part
+# of the constraints.
+set_max_fanout 64 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -verbose

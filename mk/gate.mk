@@ -1,16 +1,16 @@
 GATE_BUILD ?= build/gate
 GATE_RTL = $(shell jq -r '.files[]' design.json)
 GATE_BENCH = models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_R.v \
-	$(shell jq -r '.bench.files[]' design.json) tb/hbin_reset_rule.sv tb/hbin_gate_tb.sv
+	$(shell jq -r '.bench.files[]' design.json) tb/hbin_reset_rule.sv tb/hbin_coalescer_rule.sv tb/hbin_gate_tb.sv
 GATE_FLAGS = --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps --top-module hbin_gate_tb --prefix Vhbin_tb
-GATE_RUNS = +test=workload +test=clear_config +test=reset
+GATE_RUNS = +test=workload +test=clear_config +test=reset +test=coalescer
 RESET_RULE_MESSAGE = after edge [0-9]*, at which its reset was sampled low
 
-.PHONY: gate-check gate-check-fails reset-check reset-check-fails
+.PHONY: gate-check gate-check-fails reset-check reset-check-fails coalescer-check coalescer-check-fails
 
-# The clock gate and reset rules are checked from a top of their own, since the
-# bench may not reach inside the design. Both rules share one build and one set
-# of runs. Each run must end in BENCH PASS, with no error on the way.
+# The clock gate, reset and coalescer rules are checked from a top of their
+# own, since the bench may not reach inside the design. The rules share one
+# build and one set of runs. Each run must end in BENCH PASS, with no error on the way.
 define gate_runs
 	@status=0; \
 	for run in $(GATE_RUNS); do \
@@ -30,6 +30,9 @@ gate-check: $(GATE_BUILD)/rtl/Vhbin_tb
 	$(call gate_runs,$(GATE_BUILD)/rtl)
 
 reset-check: $(GATE_BUILD)/rtl/Vhbin_tb
+	$(call gate_runs,$(GATE_BUILD)/rtl)
+
+coalescer-check: $(GATE_BUILD)/rtl/Vhbin_tb
 	$(call gate_runs,$(GATE_BUILD)/rtl)
 
 # The same runs on a copy of the RTL whose bank gates never close must fail,
@@ -86,3 +89,32 @@ reset-check-fails: $(GATE_BUILD)/reset_missing/Vhbin_tb
 .PHONY: gate-check-runs
 gate-check-runs:
 	$(call gate_runs,$(GATE_DIR))
+
+# The same runs on a copy of the RTL in which mid bank 0's coalescer never
+# merges an insert into the live entry of its word must fail. The coalescer run
+# must report coalescer 0, and no run may report coalescer 1 or fail for the
+# gate or reset rule.
+COALESCER_RULE_MESSAGE = holds word [0-9]* in live entries
+
+$(GATE_BUILD)/no_merge/Vhbin_tb: $(GATE_RTL) $(GATE_BENCH) design.json tests/cases/coalescer_no_merge.sed
+	@mkdir -p $(@D)/rtl
+	@for file in $(GATE_RTL); do cp $$file $(@D)/rtl/; done
+	@sed -i -f tests/cases/coalescer_no_merge.sed $(addprefix $(@D)/rtl/,$(notdir $(GATE_RTL)))
+	@grep -q "hbin_coalescer #(.INDEX(m)) coalescer (" $(@D)/rtl/hbin_prop.sv \
+	  && grep -qF "insert_match[k][i] = (INDEX == 0 ? 1'b0 : combined_valid[k] && live[i] && !drained[i])" $(@D)/rtl/hbin_coalescer.sv \
+	  || { echo "tests/cases/coalescer_no_merge.sed did not change the RTL as intended"; exit 1; }
+	verilator $(GATE_FLAGS) --Mdir $(@D) $(addprefix $(@D)/rtl/,$(notdir $(GATE_RTL))) $(GATE_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+coalescer-check-fails: $(GATE_BUILD)/no_merge/Vhbin_tb
+	@if $(MAKE) --no-print-directory gate-check-runs GATE_DIR=$(GATE_BUILD)/no_merge; then \
+	  echo "the coalescer check passed a coalescer that never merges"; exit 1; fi
+	@grep -q "coalescer 0 $(COALESCER_RULE_MESSAGE)" $(GATE_BUILD)/no_merge/coalescer.log \
+	  || { echo "FAIL the coalescer run did not report coalescer 0"; exit 1; }
+	@for run in $(GATE_RUNS); do \
+	  log=$(GATE_BUILD)/no_merge/$${run#+test=}.log; \
+	  test -s $$log || { echo "FAIL $$log is missing"; exit 1; }; \
+	  ! grep -q "coalescer 1 $(COALESCER_RULE_MESSAGE)" $$log || { echo "FAIL $$run reported coalescer 1"; exit 1; }; \
+	  ! grep -q -e "clock gate of" -e "$(RESET_RULE_MESSAGE)" $$log || { echo "FAIL $$run failed for another rule"; exit 1; }; \
+	done
+	@grep -h "$(COALESCER_RULE_MESSAGE)" $(GATE_BUILD)/no_merge/*.log | head -4
+	@echo "the coalescer check fails on a coalescer that never merges, as it should"

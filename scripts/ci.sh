@@ -36,6 +36,8 @@ step gate-check make gate-check
 step gate-check-bad-input make gate-check-fails
 step reset-check make reset-check
 step reset-check-bad-input make reset-check-fails
+step coalescer-check make coalescer-check
+step coalescer-check-bad-input make coalescer-check-fails
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -2,8 +2,9 @@ module hbin_gate_tb;
 
   hbin_tb bench ();
 
-  // reaches the bench by upward name
+  // reach the bench by upward name
   hbin_reset_rule reset_rule ();
+  hbin_coalescer_rule coalescer_rule ();
 
   // bank ports and gate enables, fine banks first
   logic [17:0] gate_request;
