@@ -22,6 +22,21 @@ foreach corner {slow fast} side {max min} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# worst slew at SS, with its net
+sta::redirect_string_begin
+report_check_types -max_slew -scenes slow -digits 1
+set slew_report [sta::redirect_string_end]
+if {![regexp {\n(\S+)\s+[0-9.]+\s+([0-9.]+)\s+[-0-9.]+ \(} $slew_report -> slew_pin slew]} {
+  error "no max slew check found"
+}
+set slew_object [get_pins -quiet $slew_pin]
+if {$slew_object eq ""} {
+  set slew_object [get_ports $slew_pin]
+}
+set slew_net [get_nets -of_objects $slew_object]
+puts [format "worst slew slow: %s ps at %s on net %s with %d loads" $slew $slew_pin [get_full_name $slew_net] \
+  [llength [get_pins -of_objects $slew_net -filter "direction==input"]]]
+
 # clock latency and skew at the registers, and clock-pin slew at every corner
 foreach corner $corners {
   report_clock_skew -scenes $corner -digits 1
