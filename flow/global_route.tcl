@@ -26,9 +26,12 @@ report_tns -min
 # reached 321 ps on its extracted wires against the slew limit of 320 ps, and
 # the repair that followed routed the block again. Repair therefore splits any
 # net of more than 64 loads. The limit is set for repair only and is not part
-# of the constraints.
+# of the constraints. The split leaves its new buffers at the smallest size, so
+# repair runs a second time to size them for slew (in run 12 a BUFx2 drove 64
+# loads at 414 ps after the first pass).
 set_max_fanout 64 [current_design]
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
@@ -49,6 +52,13 @@ report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -scenes slow -format end -group_path_count 20 -digits 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 20 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# A slew miss left here sends the ECO stage into a new route after detailed
+# routing, so the stage stops instead.
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+  error "$slew_misses pins miss the slew limit after repair"
+}
 
 # The technology LEF of this kit has no antenna rules, so the check has
 # nothing to find.
