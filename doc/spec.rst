@@ -76,8 +76,8 @@ to match the banks.
 
 A split level-1 primitive is detected in stage 1. The stage-1 register holds it for its second
 column, and a packet accepted right behind it waits in a register of its own, so that the issue
-logic reads the stage-1 register alone. ``prim_ready`` is low for the cycle after a split
-primitive's acceptance. The worst accepted sequence, two split primitives back to back, reaches the
+logic reads the stage-1 register alone. ``prim_ready`` is low between edges 1 and 2 of a split
+primitive, so at most one packet is accepted behind it before the hold. The worst accepted sequence, two split primitives back to back, reaches the
 10-cycle bound of the requirements exactly.
 
 The stage-1 register and its valid flag are built twice, so that each copy drives only its own unit.
@@ -153,32 +153,68 @@ Propagation unit
 
 Every primitive widens every tile of every coarser level that its box overlaps. Level 2 and level 3
 are 17 flop tiles in the coarse store, widened at edge 2. Level-1 widenings from level-0 primitives
-go into a coalescer of 16 entries for each mid bank, so that they reach the mid bank's
+go into a coalescer of 13 entries for each mid bank, so that they reach the mid bank's
 read-merge-write pipe only in cycles that no direct level-1 request uses.
 
 Coalescer
 ~~~~~~~~~
 
-An entry holds a word address, a bound for each half and a two-bit mask of the widened halves. An
-incoming widening merges into the live entry of its word, or takes the lowest free entry (the
-second insert of a slot takes the highest). A level-0 primitive inserts at most two words into each
-mid bank. A direct level-1 request takes the entry of its own word in the same cycle, and the
-entry's halves are merged with the direct widening before the mid-bank request register, so the
-record includes every earlier propagated widening. In every cycle without a direct request or a
-clear, the oldest live entry drains into the mid bank as a request of its own, with no record. The
-age order is kept in a triangular age matrix of 120 bits. An insert whose word matches the entry
-draining in the same slot takes a new entry, and a clear frees every entry in the slot where
-it issues.
+An entry holds a word address, a bound for each half and a two-bit mask of the widened halves. A
+level-0 primitive inserts at most two words into each mid bank, one insert for each word, so two
+tiles of one word make a single insert with both halves in its mask. In every slot with inserts,
+insert 0 is offered the lowest free entry and insert 1 the highest free entry. These are the spare
+entries of the slot, and both are written whether or not their inserts hit. An insert merges into
+the live entry of its word if there is one, and otherwise takes its spare entry, which then becomes
+the youngest. Of two new entries in one slot, insert 1's is the younger.
+
+A direct level-1 request takes the entry of its own word in the same cycle, and the entry's halves
+are merged with the direct widening before the mid-bank request register, so the record includes
+every earlier propagated widening. In every cycle in which its own mid bank has no direct request
+and no clear issues, each coalescer drains its oldest live entry into the mid bank as a request of
+its own, with no record. The age order is kept in a triangular age matrix of 78 bits. An insert
+whose word matches the entry draining in the same slot takes a new entry, and the drained entry is
+free only after the edge. A clear frees every entry in the slot where it issues. Reset leaves all
+13 entries free, with the free count at 13 and the age matrix cleared.
 
 Reservation
 ~~~~~~~~~~~
 
-Room is reserved before acceptance, so no accepted primitive ever waits for an entry.
-``prim_ready`` is high only while each coalescer has at least eight free entries. When
-``prim_ready`` is decided, up to four primitives may still insert before the free count shows them:
-those in the stage-1 and ingress registers, the one on the port and the next one accepted. Each
-inserts at most two words into one mid bank, which gives eight. Because every insert slot also
-drains one entry, five would be enough. The runs reach at most 12 live entries.
+Room is reserved before acceptance, so no accepted primitive ever waits for an entry. Each
+coalescer keeps a registered count of its free entries after every edge. ``prim_ready`` is itself a
+register. It is loaded at every edge from the free counts of the cycle before, together with the
+record credit and the split rule, and it can be high only if each count was at least five, that is,
+if each coalescer then held at most eight live entries. In the cycle where ``prim_ready`` is high,
+more entries may already be live.
+
+Release 1.1 had 16 entries and required eight of them free, which is the same occupancy, so
+``prim_ready`` falls exactly as before. Every testbench run gives the same refused cycles and the
+same records in the same cycles on both designs. ``make trace-compare`` builds the bench around the
+RTL of release 1.1, taken from the repository's history at the commit of tag ``v1.1``, and around
+the working RTL, and compares a digest of the port trace of every run.
+
+The depth follows from the threshold. The free count that a primitive's acceptance is decided on
+does not yet show the inserts of three earlier primitives, those in the stage-1 register, in the
+ingress register and on the port. A level-0 slot inserts at most two words into a coalescer, and
+because it carries neither a direct request nor a clear, the oldest live entry drains in the same
+slot. Each of the three therefore adds at most one live entry to a coalescer that holds any (an
+empty one reaches two), which leaves at most 11 before the new primitive's own slot. That slot
+writes both spare entries, and the entry that drains in it is free only after the edge, so it needs
+two free entries besides the 11 live ones. The least depth is 8 + 3 + 2 = 13, and at most 12
+entries are live after any edge. A stream of level-0 primitives with two new words each, accepted
+at every edge from empty, reaches exactly this case.
+
+Other slots never raise the count. A direct level-1 request takes the entry of its own word and
+inserts nothing. A split level-1 primitive holds stage 1 for a second direct slot, and the
+primitive behind it waits one cycle in its own register, so the delay adds a slot without inserts.
+Configuration packets and empty primitives give idle slots, which drain, and a clear frees every
+entry. With a threshold of nine live entries the same sum gives 14, and 12 entries would need a
+threshold of seven, which stalls the port earlier than release 1.1. The bound has no margin: one
+more register between the free count and ``prim_ready`` would leave four inserts unseen and need 14
+entries.
+
+The RTL asserts in every cycle that each coalescer has a free entry for each insert of the slot,
+and the occupancy proof (Occupancy proof) shows the same, and at most 12 live entries after every
+edge, for every input sequence.
 
 Egress
 ------
@@ -249,7 +285,7 @@ delay cells on its 144 input pins.
 Every flop is mapped to ``DFFHQNx1_ASAP7_75t_R`` and swapped for ``SDFHx1_ASAP7_75t_R``, which has
 only an inverted output, so the chains invert. No flop has an asynchronous reset. The 16 chains are
 balanced within one flop (832 or 833 flops each in run ``04_flow_repairs``, 833 or 834 for the
-13,340 flops of the changed RTL) and stitched by placement between ``scan_in[i]`` and
+13,340 flops of release 1.1, 801 or 802 for the 12,822 flops of the 13-entry coalescers) and stitched by placement between ``scan_in[i]`` and
 ``scan_out[i]``. Once the tree is built, each chain is stitched again over the same flops in the
 order of their leaf clock nets, so that about 92% of the links join two flops on one leaf and need
 no hold repair. The scan ports are declared in the RTL, with ``scan_out`` tied low there.
@@ -267,6 +303,13 @@ the design keeps four lanes. The synthesized count after the issue-stage change 
 size check allows. Synthesis of the frozen RTL gives 64,364 cells and 13,317 flops, and of the RTL
 with the two changes made after the freeze 63,787 cells and 13,340 flops.
 
+With 13 coalescer entries in place of 16, synthesis gives 61,246 cells and 12,822 flops, and
+8,421.1 um2 of standard cells against 8,780.0 um2. A coalescer synthesized alone by the same recipe
+has 8,327 cells and 1,018 flops (1,071.3 um2), against 10,221 cells and 1,277 flops (1,315.2 um2)
+at 16 entries. The two coalescers are therefore about 27% of the synthesized cells, against 32%
+before. Flat synthesis shares logic between them and the issue stage, so the whole design shrinks by
+2,541 cells, fewer than the 3,788 of the coalescers alone.
+
 Floorplan
 ---------
 
@@ -278,7 +321,15 @@ the outline is fixed from the routed run ``04_flow_repairs``: its 10,724.7 um2 o
 (fill left out) and the 6,086.1 um2 of macros at 53% give 31,772 um2 of core. The die, which is
 the block's outline in its abstract, is exactly 1.5 times wider than tall at 223.560 x 149.040 um
 (33,319.4 um2), and the core inside its 2.16 um margin is 219.240 x 144.720 um (31,728.4 um2, 536
-rows of 4,060 sites).
+rows of 4,060 sites). That outline is release 1.1's.
+
+For the 13-entry coalescers the outline is derived again in the same way. Release 1.1 grew from
+8,780.0 um2 of synthesized standard cells to 10,329.2 um2 of routed cells and taps, a factor of
+1.176. Applied to the 8,421.1 um2 of the new synthesis, it gives 9,906.9 um2, which with the
+6,086.1 um2 of macros needs 30,175.5 um2 of core at 53%. With the die exactly 1.5 times wider than
+tall and the core on the row and site grid inside the 2.16 um margin, the row count is even and the
+site count is 7.5 times the rows plus 40. The nearest such core has 522 rows of 3,955 sites,
+213.570 x 140.940 um (30,100.5 um2), and the die is 217.890 x 145.260 um (31,650.7 um2).
 
 The macros stand in a north row and a south row against the core's edges, each 8.36 x 33.6 um (mid
 banks 8.36 x 28.0) with all pins on one long edge on M4. A lane's four fine banks face each other in
@@ -298,8 +349,8 @@ lane 3       F12 / F14 (MY), channel, F13 / F15 (R0)
 egress       R0 / R2 (MY), channel, R1 / R3 (R0)
 ============ ===================================================================================
 
-The macro field is 10 x 8.36 + 8.36 + 6 x 14 + 4 x 2 = 184.0 um wide, which leaves a 17.2 um strip
-at each end of the 218.3 um core: ingress, level select and issue on the west, the output and skid
+The macro field is 10 x 8.36 + 8.36 + 6 x 14 + 4 x 2 = 184.0 um wide, which leaves a 14.8 um strip
+at each end of the 213.6 um core (17.6 um in release 1.1's): ingress, level select and issue on the west, the output and skid
 registers on the east. The primitive bus and ``rst_n`` enter on the west edge in the setup unit's
 bit order, the record lanes leave on the east edge in the list writer's bit order (both in the
 pin-order files of the constraints), the scan pins are on the south edge and ``clk`` is at the centre
@@ -333,6 +384,11 @@ core fixed at RTL freeze           219.240 x 144.720 um   (6,086.1 + 10,724.7) /
 die                                223.560 x 149.040 um   1.5:1, 33,319.4 um2
 cells after synthesis, frozen RTL  8,819 um2              synthesis, macros left out
 cells after synthesis, changed RTL 8,780 um2              synthesis, macros left out
+cells and taps, routed             10,329.2 um2           run ``11_slvt_gates`` (release 1.1)
+cells after synthesis, 13 entries  8,421 um2              synthesis, macros left out
+cells and taps, routed, expected   9,906.9 um2            8,421.1 x 10,329.2 / 8,780.0
+core for 13 entries                213.570 x 140.940 um   (6,086.1 + 9,906.9) / 0.53 on the grid
+die for 13 entries                 217.890 x 145.260 um   1.5:1, 31,650.7 um2
 ================================== ====================== ===================================
 
 Timing
@@ -426,9 +482,9 @@ direct request to one word with mask 01, 10 or 11, or a level-0 slot with one in
 11) or two inserts. Two inserts into one mid bank are always the odd half of one word and the even
 half of the next, the only two-word shape that the mapping gives. A level-0 slot is offered only
 when its new entries fit in the entries that are free before the edge. Every sequence that a sound
-reservation rule admits is among these, so the model checks the ordering for the eight-entry rule
-above without modelling ``prim_ready``. The reservation arithmetic itself is covered by the
-testbench (``+test=coalescer``).
+reservation rule admits is among these, so the model checks the ordering for the reservation rule
+above without modelling ``prim_ready``. The reservation arithmetic itself is proven by the occupancy
+proof below and exercised by the testbench (``+test=coalescer``).
 
 A bound half is abstracted to one of three values: it holds one tracked widening, it does not, or it
 is undefined (the data of a same-address read and write). The unit never branches on a bound, so
@@ -601,7 +657,8 @@ What the models leave out
 
 * The second mid bank, the fine banks, the coarse store, the lanes, the egress and reset. A fine bank
   is the same pipe without a coalescer, which the direct requests of the model exercise.
-* The full sizes of 64 words and 16 entries, and the reservation rule itself.
+* The full sizes of 64 words and 13 entries, and the reservation rule, which the occupancy proof
+  covers.
 * Depth values and their comparisons, which the abstraction replaces.
 * Two inserts into one word in one slot, which the mapping never produces.
 * In the message model, timing: it lets at most one clear pass a request between its read and its
