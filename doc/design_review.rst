@@ -225,3 +225,76 @@ on the changed RTL. They have not yet run on its synthesized or routed netlist.
      - The tree stage gives the 19 gates the SLVT master of size 3 before the tree is built.
      - own clock tree check (282.2 ps and 53.4 ps of skew in run ``11_slvt_gates``); sign-off
        ``equiv`` and ``gatesim``
+
+Review of the coalescer depth
+-----------------------------
+
+The change of the coalescers from 16 entries to 13, with the reservation restated as at most eight
+live entries, was reviewed from the requirements and the changed sections of the specification
+alone. The cases worked through were a clear in a slot where an entry would drain, two tiles of one
+word in one slot, a direct level-1 request on the entry that drains, a reset in mid-traffic, a full
+record buffer, configuration packets between primitives, a split level-1 primitive among level-0
+primitives and the worst sequence of the derivation. None gave more than 12 live entries after an
+edge or more than 13 entries at once, and in each the old and the new rule refuse the same cycles.
+The findings were in the text of the specification, which was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 35 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8
+     - Read as a property of one cycle, "``prim_ready`` is high only while each coalescer holds at
+       most eight live entries" is false on correct RTL. In a stream of level-0 primitives with two
+       new words each, ``prim_ready`` is high in cycle 10 while nine entries are live, because it is
+       a register loaded from the count of the cycle before.
+     - medium
+     - The reservation names both registers and the cycle whose count decides.
+     - occupancy proof (``make prove``); ``make trace-compare``
+   * - 9
+     - "Each of the three adds at most one live entry" fails for an empty coalescer, where a
+       level-0 slot has nothing to drain and goes from 0 to 2 live entries.
+     - low
+     - The derivation states the empty case, which stays far below the bound (0 + 2 + 1 + 1).
+     - occupancy proof
+   * - 10
+     - Two tiles of one word from one primitive could be read as two inserts, which would leave two
+       live entries for one word. The spare entries, the highest free entry for insert 1 and the
+       relative age of two new entries of one slot were not stated, though the drain order and so
+       the refused cycles depend on them.
+     - low
+     - The coalescer section gives one insert for each word, with both halves in one mask, names
+       the spare entries, and makes insert 1's new entry the younger.
+     - ``+test=coalescer`` (entry positions and drain order); ``make trace-compare``
+   * - 11
+     - "In every cycle without a direct request or a clear" did not say whether a direct request
+       stops the drain of both coalescers or of its own mid bank's only. A level-1 primitive on one
+       row refuses different later cycles under the two readings.
+     - low
+     - Each coalescer drains unless its own mid bank has a direct request or a clear issues.
+     - ``make trace-compare`` (same refused cycles as release 1.1)
+   * - 12
+     - The reset state of a coalescer was not stated, though the first ``prim_ready`` after reset
+       depends on the free count.
+     - low
+     - All 13 entries free, the free count at 13 and the age matrix cleared.
+     - reset rule check (free count 13, masks and age matrix 0); ``+test=reset``
+   * - 13
+     - The bound has no margin. One more register between the free count and ``prim_ready``, as a
+       timing fix might add, leaves four inserts unseen, and 8 + 4 + 2 = 14 entries are needed.
+       Release 1.1 had three entries to spare.
+     - low
+     - None in the design. The specification states the lack of margin, and the proof fails on any
+       such change.
+     - occupancy proof, with its failing cases of 12 entries and of a threshold of nine
+   * - 14
+     - "``prim_ready`` is low for the cycle after a split primitive's acceptance" fits either the
+       cycle between edges 0 and 1 or the one between edges 1 and 2. Only the second agrees with the
+       waiting register and with the 10-cycle bound.
+     - low
+     - The pipeline section names edges 1 and 2.
+     - ``+test=two_column`` (``prim_ready`` high in the cycle after a two-column primitive fails)

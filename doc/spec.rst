@@ -663,3 +663,46 @@ What the models leave out
 * Two inserts into one word in one slot, which the mapping never produces.
 * In the message model, timing: it lets at most one clear pass a request between its read and its
   write, as the pipe does, and holds one read and one write in flight.
+
+Occupancy proof
+---------------
+
+The reservation is proven with SymbiYosys (``formal/``, run by ``make prove`` in CI) on the real RTL of
+the reset stage, the ingress, the level selector, the issue stage and the propagation unit, wired as
+in the top. ``rst_n``, ``prim_valid``, ``prim_data`` and the record credit's return ``set_done`` are
+free inputs. A free ``set_done`` allows any behaviour of the egress, and since the credit can only
+hold ``prim_ready`` low, every behaviour of the real egress is among those covered. Every proof
+starts from the state after three cycles of reset, with every register that has no reset free, and
+``rst_n`` is free from then on, so resets in traffic are covered.
+
+============================================= ================================================
+Property, in each coalescer                   Meaning
+============================================= ================================================
+``free_total >= inserts`` (RTL assertion)     no insert finds its coalescer full
+at most 12 live entries                       after every edge
+at most 11 live entries in a slot with        the highest entry is never the lowest free one
+inserts
+input rules of the coalescer (RTL assertions) no take with an insert, no empty mask, no clear
+                                              with a take or an insert
+============================================= ================================================
+
+The system proof holds 34 assertions over 784 state bits and is proven by k-induction at depth 1
+with helper invariants, each proven as well. The main one bounds the live entries plus the
+primitives that may still insert (the stage-1 slot's inserts, the ingress or waiting register and an
+open port) by 8 + 4 = 12. Two facts of the coalescer itself, that its free count equals its free
+entries and that a coalescer with live entries has an oldest one, are assumed there and proven on
+the coalescer alone, with its input rules assumed, in four smaller proofs of 182 to 186 state bits.
+Each of those assumes only what an earlier one proves. The input rules that they assume are proven
+by the system proof, and an idle slot meets them in every state, so they never exclude a state and
+the two proofs together hold by induction over time. The whole set runs in about 12 seconds on
+four solver processes.
+
+A cover reaches 11 live entries with both inserts of the slot allocating, 15 cycles after reset, so
+the bound is reached and 13 is the least depth for the threshold. ``make prove-fails`` runs the same
+system as a bounded run of 20 cycles on two copies of the RTL, one with 12 entries and one that
+admits nine live entries. Both end in a counterexample to the RTL's insert assertion, at 15 and 16
+cycles.
+
+The proof leaves out the lanes, the banks, the egress, the clock gates and scan, every bound and
+record value, and the credit logic itself. It proves safety only: that ``prim_ready`` rises again
+and that the coalescer drains are shown by the testbench and the Murphi models, not here.

@@ -322,15 +322,27 @@ sim-one TEST=NAME SEED=N`` runs one test. The bench check of the sign-off comman
 same entries from ``design.json``.
 
 ``make gate-check`` builds ``hbin_gate_tb`` with the flags of ``make sim`` and ``--top-module
-hbin_gate_tb``, from the same files with ``tb/hbin_reset_rule.sv`` and ``tb/hbin_gate_tb.sv`` added
-last, and runs ``+test=workload``, ``+test=clear_config`` and ``+test=reset``. ``make reset-check``
-runs the same build, whose runs judge both rules. ``make gate-check-fails`` runs them on a copy of
+hbin_gate_tb``, from the same files with ``tb/hbin_reset_rule.sv``, ``tb/hbin_coalescer_rule.sv``
+and ``tb/hbin_gate_tb.sv`` added last, and runs ``+test=workload``, ``+test=clear_config``,
+``+test=reset`` and ``+test=coalescer``. ``make reset-check`` and ``make coalescer-check`` run the
+same build, whose runs judge all three rules. The coalescer rule holds that between edges no two
+live entries of one coalescer have the same word. ``make gate-check-fails`` runs them on a copy of
 the RTL whose bank gate enables are tied high (``tests/cases/gate_always_open.sed``) and requires
 every run to fail with the gate rule's message and none with the reset rule's. ``make
 reset-check-fails`` runs them on a copy in which lane 3's tag valid bits keep shifting through
 reset and the level selector's propagation slot valid flag is never reset
-(``tests/cases/reset_missing.sed``, mutants 26 and 106 below), and requires the reset run to name
-both registers and no other. CI runs all four.
+(``tests/cases/reset_missing.sed``, mutants 27 and 106 below), and requires the reset run to name
+both registers and no other. ``make coalescer-check-fails`` runs them on a copy in which mid bank
+0's coalescer never finds the live entry of an insert's word (``tests/cases/coalescer_no_merge.sed``,
+mutant 14 below), and requires the coalescer run to report coalescer 0, and no run to report
+coalescer 1 or another rule. CI runs all six.
+
+``make trace-compare`` builds ``hbin_trace_tb``, a top that folds ``prim_ready`` and every record
+transfer of each run into a digest, around the working RTL and around the RTL of release 1.1 from
+the repository's history (commit 991994a, tag ``v1.1``), runs every plusargs entry on both and
+requires the same trace line for each: the same edges, refused cycles, records and digest. ``make
+trace-compare-fails`` requires a copy of the RTL that admits primitives only up to seven live
+coalescer entries (``tests/cases/admit_seven.sed``) to differ, in the coalescer run among others.
 
 Not checked
 -----------
@@ -341,15 +353,18 @@ Not checked
   sets, the distances of the directed runs) and through the workload rate. A needless drop of
   ``prim_ready`` elsewhere, for example near the coalescer limit, is not reported. The cycle at
   which ``prim_ready`` falls in the hold phases is not checked, only the number of sets held.
-* The coalescer's fill level is not visible at the ports. The coalescer run counts refused cycles
-  but does not prove that the reservation limit was reached.
+* The coalescer's fill level is not visible at the ports. The RTL asserts that every insert finds a
+  free entry, and the coalescer run reaches the bound: with 12 entries in place of 13 the assertion
+  fails in ``+test=coalescer`` at 7,081 ns, while ``+test=workload`` and ``+test=random +seed=1``
+  still pass.
 * The bank round trip of four cycles is seen only as equal port latency over all banks. The RTL
   assertion in each bank holds it exactly.
 * Latency is not bounded for sets that were held by ``rec_ready``.
 * ``scan_out`` and scan shift are not exercised by this testbench.
 * The data on a lane whose ``rec_valid`` is low is not defined by the interface and is not checked.
-* The bank clock gates and the reset of internal registers are checked only by ``hbin_gate_tb``
-  in ``make gate-check``, on three runs, and not by ``make sim`` or the sign-off command.
+* The bank clock gates, the reset of internal registers and the coalescer rule are checked only by
+  ``hbin_gate_tb`` in ``make gate-check``, on four runs, and not by ``make sim`` or the sign-off
+  command.
 * The reset run puts no clear and no dropped primitive in flight at a reset edge, so the reset rule
   never sees ``slot_dropped``, ``mid_clear`` or the lanes' ``bank_clear`` set when a reset arrives.
   The units' own local reset flops have no reset and are not held by the rule.
@@ -393,28 +408,35 @@ two inserts of one word to a coalescer.
 Mutant check
 ~~~~~~~~~~~~
 
-In the mutant check on the RTL with the two changes made after the freeze, 29 of the 30 mutants
-drawn over all modules are caught, against a bar of 26, and 17 of the 20 in control logic, against
-a bar of 14 (CI on a clean clone of the closure commits). On the frozen RTL the counts were 28 and
-18, with mutant 7 among the survivors. Mutant 7 was a bit of lane 2's held column in the egress,
-and the egress now keeps hold registers for lanes 1 and 3 only, so the new draw has no such
-mutant. Before the additions to the coalescer and reset runs described above, the testbench caught
-23 and 16 on an earlier revision. The coalescer run catches the faults that act at one entry
-position (a lost merge, the age order, the bound or the word of a waiting entry), and the reset run
-catches a coalescer free count and a fine bank write enable that miss the reset. The three
-survivors change no record that the interface defines. The mutant check of ``make signoff`` on
-the same RTL drew one control mutant more that survived, 106, the reset of the level selector's
-propagation copy of the slot valid flag. Mutants 26 and 106 leave a register out of reset, which no
-record shows, and are caught by the reset rule check: ``make reset-check-fails`` applies both to
-one copy of the RTL and requires the check to name both registers, on every landing. Mutant 99,
-which holds fine bank 10's gate enable at 1, is caught by the clock gate check in the same way
-(``make gate-check-fails``). These three survive the mutant check because it runs the bench alone.
-Mutant 100 is argued below and has no test.
+In the mutant check on the RTL with 13-entry coalescers, 28 of the 30 mutants drawn over all
+modules are caught, against a bar of 26, and 18 of the 20 in control logic, against a bar of 14
+(``signoff run --only lock,design,bench,coverage,mutants`` on commit 6c926c7). The draw moved with
+the RTL. On release 1.1 the counts were 29 and 17, with survivors 26, 99, 100 and 106. Of these, the
+reset of lane 3's tag valid bits is now mutant 27, mutants 99 and 106 are the same changes as
+before, and mutant 100 is now a change in the coalescer's bound write that the coalescer run
+catches. The new survivor 14 stops mid bank 0's coalescer from finding the live entry of an
+insert's word, so every insert takes a new entry and the coalescer fills faster, within the bound
+that the reservation assumes. No bench run changes a record with it, and the coalescer rule check
+catches it (``make coalescer-check-fails``). Mutants 27 and 106 leave a register out of reset, which no record
+shows, and are caught by the reset rule check: ``make reset-check-fails`` applies both to one copy
+of the RTL and requires the check to name both registers, on every landing. Mutant 99, which holds
+fine bank 10's gate enable at 1, is caught by the clock gate check in the same way (``make
+gate-check-fails``). These four survive the mutant check because it runs the bench alone.
 
 ======= ================================= ========================================== ===================
 Mutant  Change                            Why no record shows it                     Status
 ======= ================================= ========================================== ===================
-26      lane 3's tag valid bits not       The tag pipe keeps shifting through the    caught by the reset
+14      mid bank 0's coalescer never      Each insert takes a new entry, and each    caught by the
+        matches a live entry on insert    entry drains as a request of its own,      coalescer rule check
+                                          which the bank merges as it would one
+                                          merged request. An insert of a word
+                                          already live takes a spare entry, which
+                                          the reservation counts anyway. A direct
+                                          request that met two live entries of its
+                                          word would OR their bounds and could
+                                          change a record, but no bench run brings
+                                          one onto such a pair.
+27      lane 3's tag valid bits not       The tag pipe keeps shifting through the    caught by the reset
         reset                             local reset, so at most four stale valid   rule check
                                           bits leave it, the last at edge r + 6.
                                           The lane's return register drops those
@@ -430,21 +452,6 @@ Mutant  Change                            Why no record shows it                
                                           lane 2 passes it to ``rec_data`` only
                                           while ``rec_valid[2]`` is low. The rest
                                           is power.
-100     a write of free entry 15 of mid   Entry 15 is written while free with its    argued, not tested
-        bank 0 keeps the old bound of     even half outside the mask only as the
-        the even half                     lowest free entry, that is with entries 0
-                                          to 14 all waiting. As the highest free
-                                          entry it takes the right word of a
-                                          footprint, whose even half is in the
-                                          mask. The reservation admits a packet
-                                          only while eight entries are free, four
-                                          primitives can be in flight, and each
-                                          adds at most one entry net to a
-                                          coalescer that holds any, since the bank
-                                          drains one entry in every slot without a
-                                          direct update. A coalescer therefore
-                                          never holds more than twelve entries,
-                                          which the runs reach.
 106     the propagation copy of the       In the first reset edge of the level       caught by the reset
         slot valid flag not reset         selector, the copy can still take the      rule check
         (level selector)                  packet that the ingress loaded one edge
@@ -457,12 +464,21 @@ Mutant  Change                            Why no record shows it                
                                           reset and the copy falls to 0.
 ======= ================================= ========================================== ===================
 
+Release 1.1's survivor 100 kept the old bound of the even half when free entry 15 of mid bank 0 was
+written. At the new depth the same change falls on entry 12, the highest, and is not in the draw.
+The argument for it now rests on the occupancy proof. Entry 12 is written with its even half outside
+the mask only as the lowest free entry of a slot with inserts, that is with entries 0 to 11 all
+live. The proof shows that every slot with inserts finds at least two free entries, so at most 11
+are live there and entry 12 is never the lowest free entry. As the highest free entry it takes
+insert 1, the right word of a footprint over two words, which always starts at an even column, so
+its even half is in the mask.
+
 Mutant 99 was applied by hand to a scratch copy of the RTL and built with the RTL assertions off,
 as in the mutant check. Each of the eleven runs of ``hbin_gate_tb`` failed at edge 9, the first
 cycle after reset in which fine bank 10 is idle, with ``clock gate of fine bank 10 enabled with no
 request, write, clear or reset pending``. ``hbin_tb`` alone passed every run on the same copy, and
-``hbin_gate_tb`` passed every run on the unchanged RTL. Mutants 26 and 106, applied as the mutant
-check states them, stop the reset run of ``hbin_gate_tb`` at edge 51, the first reset in traffic,
+``hbin_gate_tb`` passed every run on the unchanged RTL. Mutants 27 and 106 (26 and 106 in release
+1.1's draw), applied as the mutant check states them, stop the reset run of ``hbin_gate_tb`` at edge 51, the first reset in traffic,
 with ``hbin.g_lane[3].lane.tag_valid is 'he`` and ``hbin.level_select.prop_slot_valid is 'h1``.
 
 Each sequence added for the mutant check was first run against the surviving mutants applied by hand

@@ -38,6 +38,9 @@ step reset-check make reset-check
 step reset-check-bad-input make reset-check-fails
 step coalescer-check make coalescer-check
 step coalescer-check-bad-input make coalescer-check-fails
+step prove make prove
+step prove-bad-input make prove-fails
+step trace-compare make trace-compare
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -1,0 +1,1 @@
+s/localparam int COALESCER_ENTRIES = 13;/localparam int COALESCER_ENTRIES = 12;/
