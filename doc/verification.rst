@@ -344,6 +344,13 @@ requires the same trace line for each: the same edges, refused cycles, records a
 trace-compare-fails`` requires a copy of the RTL that admits primitives only up to seven live
 coalescer entries (``tests/cases/admit_seven.sed``) to differ, in the coalescer run among others.
 
+``make prove`` runs the occupancy proof of the specification (Occupancy proof) and fails unless every
+assertion of its five proofs is proven by k-induction and the cover is reached. ``make
+prove-fails`` requires bounded runs on copies of the RTL with 12 entries and with an admission of
+nine live entries to end in a counterexample to the insert assertion of ``hbin_coalescer.sv``. CI
+runs both and ``make trace-compare``. ``make trace-compare-fails`` was run once, on commit 6c926c7,
+where the coalescer run gave 450 refused cycles against 360.
+
 Not checked
 -----------
 
