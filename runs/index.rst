@@ -11,13 +11,17 @@ signoff`` in the build folder of run 07, with the flow of run 07 and the hand-of
 to the routed and extracted database were found up to date by their content and kept, and the ECO
 stages, the hand-off set, the sign-off run and the own checks ran again. Runs 10 and 11 are ``make
 signoff`` on clean clones into empty build folders. Run 10 was stopped in its ECO stage by the
-kernel for lack of memory, and its DRC column is the router's count after detailed routing.
+kernel for lack of memory, and its DRC column is the router's count after detailed routing. Runs 12
+and 13 are ``make signoff`` on clean clones into empty build folders, with 13-entry coalescers on
+the 217.890 x 145.260 um die. Run 12 was stopped in its first ECO stage, and its slack columns are
+that stage's own reading of the extracted wires. Run 13's verdict is the sign-off command's second
+run on the same database, with the pending row's key corrected.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
 on extracted wires with propagated clocks. Area is the design area that OpenROAD reports less the
-6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09 and 11 it is the sign-off
-command's cell area. DRC is the sign-off command's count.
+6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09, 11 and 13 it is the
+sign-off command's cell area. DRC is the sign-off command's count.
 
 =========================== =========== ========= ========== ====== ========== ===== ==========
 Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (um2)
@@ -41,9 +45,13 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             stopped
 ``11_slvt_gates``           sign-off,   +5.6      0          +5.0   0          0     10,160
                             passed
+``12_coalescer_depth``      ECO stage,  -0.9      -1.9       +5.0   0          0     -
+                            stopped
+``13_release_2_0``          sign-off,   +2.3      0          +1.1   0          0     9,672
+                            open
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
-The sign-off figures of run ``11_slvt_gates`` are in ``signoff.csv``, written by ``signoff run
+The sign-off figures of run ``13_release_2_0`` are in ``signoff.csv``, written by ``signoff run
 --record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
-``hbin_routed.png`` the routed layout of run ``11_slvt_gates`` (cells, flops, macros, the M9
+``hbin_routed.png`` the routed layout of run ``13_release_2_0`` (cells, flops, macros, the M9
 supply straps and the pins; fill left out).

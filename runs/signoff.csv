@@ -2,15 +2,15 @@ name,figure,value
 hbin,bench_bank_spread_cycles,0
 hbin,bench_prims_per_cycle,0.9728
 hbin,bench_record_cycles,10
-hbin,cell_area_um2,10160
-hbin,core_area_um2,31728.4
-hbin,die_area_um2,33319.4
+hbin,cell_area_um2,9672.42
+hbin,core_area_um2,30100.6
+hbin,die_area_um2,31650.7
 hbin,excepted_endpoints,0
 hbin,exceptions,2
-hbin,hold_slack_ns,0.005005
+hbin,hold_slack_ns,0.001117
 hbin,period_ns,0.941
-hbin,power_mw,94.2686
-hbin,setup_slack_ns,0.005592
-hbin,synth_cells,63765
-hbin,timed_endpoints,72974
-hbin,wire_length_um,480943
+hbin,power_mw,92.7808
+hbin,setup_slack_ns,0.002282
+hbin,synth_cells,61224
+hbin,timed_endpoints,70384
+hbin,wire_length_um,438868

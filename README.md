@@ -7,43 +7,66 @@ sends up to four 64-bit append records per cycle to the tile-list writer. It is 
 ASAP7 at 1.0625 GHz (941 ps) with 22 fakeregfile macros: 16 fine-level bound banks, two mid-level
 banks and a four-macro record buffer.
 
-![Routed layout, run 11_slvt_gates](runs/hbin_routed.png)
+![Routed layout, run 13_release_2_0](runs/hbin_routed.png)
 
-The design is taken from RTL to GDS at full size on its frozen outline and is signed off: `make
-signoff` on a clean clone of commit 3c029cf (run `11_slvt_gates`) ends in `SIGNOFF PASS`, with
-every check of the sign-off command passed. The project's own checks pass except one aim of the
-clock tree check, fewer than 1,000 hold buffers, which the routed design misses with 1,048; that
-figure stands in `signoff/pending`, and `make signoff` exits non-zero for it. The hand-off set and
-its check are described below.
+Release 2.0 cuts each mid bank's coalescer from 16 entries to 13, the depth that the reservation
+needs (specification, Reservation, and Occupancy proof), and derives the outline again at 53%
+utilization. It is built and closed, but not released. `make signoff` on a clean clone of commit
+0135735 (run `13_release_2_0`) passes every check of the sign-off command except the die-area goal
+of the locked limits, which still holds release 1.1's outline (33,000 to 33,400 um2) where the new
+die has 31,650.7 um2. That goal stands in `signoff/pending` with the new die and its derivation,
+so the verdict is `SIGNOFF OPEN`, and `signoff run --release`, which allows nothing open, fails on
+it. The design is therefore not signed off, and the tag `v2.0` waits for the locked goal to follow
+the outline. The project's own checks pass, every clock tree aim among them, and so does the
+hand-off check. Release 1.1 (tag `v1.1`) stays the released design.
 
 ## Targets
 
-Figures of run `11_slvt_gates` (`make signoff` on a clean clone of commit 3c029cf, into an empty
-build folder, 82 minutes). Power, IR drop and the paths through the macros rest on the macros'
+Figures of run `13_release_2_0` (`make signoff` on a clean clone of commit 0135735, into an empty
+build folder, 77 minutes). Power, IR drop and the paths through the macros rest on the macros'
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps | setup slack +5.6 ps in functional mode, +829.7 ps in shift | sign-off |
-| Hold, FF, both modes | no negative slack | +5.0 ps | sign-off |
-| Port budgets | locked budgets in both modes | met; port register skew 22.3 ps (bar 47 ps) | sign-off |
-| Clock pin slew, TT | at most 60 ps | 38.1 ps | sign-off |
-| Clock insertion, SS | aim 300 ps to the last register | 282.2 ps (mean arrival 238.4 ps) | own clock tree check, sign-off |
-| Clock skew, SS | aim 60 ps | 53.4 ps (sign-off's figure 50.6 ps) | own clock tree check, sign-off |
-| Port register skew, SS | aim 30 ps | 21.8 ps | own clock tree check |
-| Hold buffers | aim under 1,000 | 1,048 (missed) | own clock tree check |
+| Clock, SS 0.63 V 100 C | 941 ps | setup slack +2.3 ps in functional mode, +1,028.3 ps in shift | sign-off |
+| Hold, FF, both modes | no negative slack | +1.1 ps | sign-off |
+| Port budgets | locked budgets in both modes | met; port register skew 14.4 ps (bar 47 ps) | sign-off |
+| Clock pin slew, TT | at most 60 ps | 42.4 ps | sign-off |
+| Clock insertion, SS | aim 300 ps to the last register | 273.2 ps (mean arrival 233.0 ps) | own clock tree check, sign-off |
+| Clock skew, SS | aim 60 ps | 56.9 ps (sign-off's figure 53.1 ps) | own clock tree check, sign-off |
+| Port register skew, SS | aim 30 ps | 20.5 ps | own clock tree check |
+| Hold buffers | aim under 1,000 | 876 | own clock tree check |
 | Sustained rate | at least 0.9 primitives per cycle | 0.973 | bench `+test=workload` |
 | Record latency | at most 10 cycles | 10 | bench `+test=workload` |
 | Bank round trip, spread over banks | at most 6 cycles, equal | 4 cycles (RTL assertion), spread 0 | bench `+test=workload` |
-| Die | 1.5:1, 33,000 to 33,400 um2 | 223.560 x 149.040 um, 33,319.4 um2 | sign-off goal, floorplan check |
-| Utilization, routed | 53% | 51.7% | sign-off, floorplan check |
-| SLVT share | at most 35% of cells | 10.4% | own check |
-| Cells | about 50,000 planned | 63,765 synthesized, 65,968 placed after routing | sign-off |
-| Power on the workload, TT | - | 94.3 mW (macros 68.2 mW, leakage 2.9 mW) | sign-off |
-| Static IR drop | 2% per rail | VDD 1.39% (9.75 mV), VSS 1.41% (9.88 mV) | sign-off |
+| Die | 1.5:1, 33,000 to 33,400 um2 (locked, release 1.1's outline) | 217.890 x 145.260 um, 31,650.7 um2 (missed, listed) | sign-off goal, floorplan check |
+| Utilization, routed | 53% | 52.9% | sign-off, floorplan check |
+| SLVT share | at most 35% of cells | 11.8% | own check |
+| Cells | about 50,000 planned | 61,224 synthesized, 62,438 placed after routing | sign-off |
+| Power on the workload, TT | - | 92.8 mW (macros 68.2 mW, leakage 2.9 mW) | sign-off |
+| Static IR drop | 2% per rail | VDD 1.47% (10.3 mV), VSS 1.42% (9.92 mV) | sign-off |
 | DRC and LVS | clean | 0 router markers, 0 DRC; LVS by trace (the kit has no deck) | sign-off, router report |
 | Coverage | 90% of lines and branches | 99.6% and 99.5% | sign-off |
-| Mutants | 85% of all, 70% of control | 96.7% of 30, 85% of 20 in control logic | sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% of 30, 90% of 20 in control logic | sign-off |
+
+Against release 1.1 (run `11_slvt_gates`, the same flow on the 16-entry RTL and its outline):
+
+| Figure | Release 1.1 | Release 2.0 |
+|---|---|---|
+| Cells, synthesized | 63,765 | 61,224 |
+| Cells, placed after routing | 65,968 | 62,438 |
+| Cell area, routed (taps in, fill out) | 10,160.0 um2 | 9,672.4 um2 |
+| Die | 223.560 x 149.040 um, 33,319.4 um2 | 217.890 x 145.260 um, 31,650.7 um2 |
+| Core | 219.240 x 144.720 um, 31,728.4 um2 | 213.570 x 140.940 um, 30,100.6 um2 |
+| Utilization, routed | 51.7% | 52.9% |
+| Power on the workload, TT | 94.3 mW | 92.8 mW |
+| Leakage, TT | 2.95 mW | 2.95 mW |
+| Setup, SS, functional and shift | +5.6 ps, +829.7 ps | +2.3 ps, +1,028.3 ps |
+| Hold, FF, functional and shift | +5.0 ps, +5.0 ps | +1.1 ps, +1.1 ps |
+| Hold buffers | 1,048 | 876 |
+| Clock insertion and skew, SS (own check) | 282.2 ps, 53.4 ps | 273.2 ps, 56.9 ps |
+| Static IR drop, VDD and VSS | 1.39%, 1.41% | 1.47%, 1.42% |
+| Detailed route | 38.0 min, 26.1 GB | 35.4 min, 24.9 GB |
 
 ## Building
 
@@ -56,6 +79,9 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make sim` | every testbench run on the RTL |
 | `make gate-check` | the bank clock gate rule, asserted from a top around the testbench |
 | `make reset-check` | the reset rule on 154 internal registers, from the same top and build |
+| `make coalescer-check` | the coalescer rule (no two live entries of one word), from the same top and build |
+| `make prove` | the occupancy proof of the coalescer reservation (SymbiYosys, about 12 s) |
+| `make trace-compare` | every bench run on the working RTL and on release 1.1's, with the same refused cycles and records required |
 | `make model` | the Murphi models of the propagation unit (needs the Debian package `rumur`; both pass, 42 s and 215 s on four threads) |
 | `make place` | synthesis, floorplan and global placement into `build/hbin/` |
 | `make route` | clock tree, hold repair in both modes, global and detailed routing |
@@ -66,8 +92,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make check-routed` | the project's own checks on the routed design |
 | `make ci` | the test command of every landing (below) |
 
-The flow runs on 8 threads. `make signoff` took 82 minutes from a clean clone in run
-`11_slvt_gates`: synthesis and placement about 10 minutes, detailed routing 38 minutes in 26 GB,
+The flow runs on 8 threads. `make signoff` took 77 minutes from a clean clone in run
+`13_release_2_0`: synthesis and placement about 11 minutes, detailed routing 35 minutes in 25 GB,
 the ECO stages 4 minutes when they route nothing again (54 minutes in run `08_clock_slew_eco`, when
 they did), the hand-off set about 9 minutes and the sign-off run about 12 minutes. A detailed route
 takes up to 29 GB, so two at once, or a detailed route beside an ECO stage's route, do not fit in
@@ -75,15 +101,15 @@ takes up to 29 GB, so two at once, or a detailed route beside an ECO stage's rou
 
 `make ci` runs `signoff run signoff/hbin.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement, `signoff run --early` on the placed database, and on the placed design the
-floorplan check, the SLVT share, the four-state reset check and the scan shift, the clock gate and
-reset rule checks, each with its failure test on a bad input, and the failure test of the hand-off
-check. It ends with
-a line `ci: N passed, N failed`.
+floorplan check, the SLVT share, the four-state reset check and the scan shift, the clock gate,
+reset and coalescer rule checks and the occupancy proof, each with its failure test on a bad input,
+the trace comparison with release 1.1 and the failure test of the hand-off check. It ends with a
+line `ci: N passed, N failed`.
 
 `signoff` is the project's sign-off; only `SIGNOFF PASS` is signed off. The project's own checks
 stand beside it for what it does not judge (scan chains, unknown outputs after reset, the SLVT share,
-the floorplan targets, the clock tree's aims, the bank clock gates, the reset of internal registers
-and the hand-off set); they are
+the floorplan targets, the clock tree's aims, the bank clock gates, the reset of internal registers,
+the coalescer's occupancy and the hand-off set); they are
 listed in the verification plan (Verification, Checks of the layout). There is no hardened
 partition, so timing across levels does not apply.
 
@@ -109,28 +135,43 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
-- Hold buffers: 1,048 in the routed netlist against an aim of fewer than 1,000 (927 at the tree
-  stage, 92 in shift mode, 29 after global routing). The chains end on logic between registers on
-  different leaf nets (648), scan inputs between leaf nets (180), the primitive bus register (130)
-  and macro write data inputs (87). SLVT clock gates took the count from 1,078 to 1,048, and chains
-  restitched to favour links towards earlier-clocked leaf nets gave more buffers at the tree stage
-  (record of run `11_slvt_gates`). The row stands in `signoff/pending`, and `make signoff` exits
-  non-zero because of it.
-- Margins are thin: setup +5.6 ps at SS and hold +5.0 ps at FF. A chip that times the block flat
-  may see a few ps less hold.
-- High-fanout nets are buffered on estimates that miss their routed resistance. In run
-  `10_leaf_split` one net of 115 loads reached 320.8 ps at SS against 320 ps on its extracted
-  wires, and the ECO stage began to route the block again; in run `11_slvt_gates` it reads 267.3 ps.
-  An ECO route has once ended with 70 markers after three attempts (run `08_clock_slew_eco`).
+- The locked die-area goal holds release 1.1's outline, 33,000 to 33,400 um2. The outline derived
+  for 13 entries is 217.890 x 145.260 um, 31,650.7 um2 (specification, Floorplan), and the goal's
+  item `hbin:goals:die_area_um2/min` stands in `signoff/pending`. Until the locked goal follows,
+  the verdict is `SIGNOFF OPEN`, `signoff run --release` fails, and 2.0 is not tagged.
+- Margins are thin: setup +2.3 ps at SS and hold +1.1 ps at FF, both smaller than release 1.1's.
+  The hold path is the primitive bus into its port register, whose driver is the chip's, so a chip
+  that times the block flat may see less.
 - The pin without access point that stopped the ECO stage's route in runs 04 and 08 was not traced
   to a cause in placement. The ECO stage routes the nets of such a pin again, up to twice.
-- Mutant 100 survives the mutant check and is argued, not tested, in the verification plan. Mutants
-  26 and 106 are caught only by the reset rule check and mutant 99 only by the clock gate check,
-  which the sign-off command does not run.
+- Mutant 14 of the new draw (an insert that never finds its word's live entry) survives the mutant
+  check and is caught only by the coalescer rule check, and mutants 27 and 106 only by the reset
+  rule check and 99 only by the clock gate check, which the sign-off command does not run.
 - The reset rule never sees a clear or a dropped primitive in flight at a reset edge.
+- The occupancy proof leaves the record credit free and proves safety only.
 - No chip-level placement, routing or timing has read the hand-off set.
 
 ## Release notes
+
+Release 2.0 is built and closed on commit 0135735 and is not released. `make signoff` in run
+`13_release_2_0`, on a clean clone of that commit, built the hand-off set from database
+`6_2_eco.odb` with sha256 `7aaf5a60146a320a848658d6b95dd79c80191b1222aa6e17b4f644a3d547c56f`. The
+own checks (5 passed) and `make handoff-check` passed. The sign-off command first ended in `SIGNOFF
+FAIL`, because the pending row named the goal and not its item `die_area_um2/min`. With the key
+corrected in commit 7ef698f, which changes only the pending list, the sign-off command on the same
+database ended in `SIGNOFF OPEN` with the die-area goal as its only miss. The tag `v2.0` is set only
+once `signoff run signoff/hbin.toml --release` passes against the locked limits, which needs their
+die-area goal to take the new outline.
+
+Changes since release 1.1:
+
+| Change | Effect (run 11 to run 13) |
+|---|---|
+| Coalescers of 13 entries in place of 16, with `prim_ready` held to at most eight live entries, the same occupancy as before | cells 63,765 to 61,224 synthesized; every bench run gives the same refused cycles and records (`make trace-compare`) |
+| Occupancy proof of the reservation, and an RTL assertion that no insert finds its coalescer full | the bound of 13 is proven and reached; 12 entries, or an admission of nine, fail |
+| Outline derived again at 53% | die 33,319.4 to 31,650.7 um2, routed utilization 51.7% to 52.9% |
+| Fanout limit of 64 in the global-route repair, with a second pass that sizes the new buffers, and a stop on any slew miss left there | worst signal slew at SS 286.6 to 276.2 ps, no ECO route |
+| Coalescer rule check in the gate check's top | new survivor 14 of the mutant draw caught |
 
 Release 1.1 is the annotated tag `v1.1`. It holds the RTL and its testbench, the constraints by mode,
 the flow from synthesis through the two ECO stages, the hand-off scripts, the sign-off configuration
