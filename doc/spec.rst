@@ -272,9 +272,9 @@ clustering leaves over in a bank share one last leaf, so a leaf whose registers 
 60 um is split at its widest gap, with a buffer of the same size for each part. The gates are given
 the SLVT master of size 3 before the tree is built, since a gated branch is the deepest path of the
 tree. A buffer beside the ``clk`` pin drives the roots of both trees, so the driving cell at the
-port sees one input. On the routed and extracted design of run ``11_slvt_gates`` at SS, the last
-register is clocked 282 ps after the edge, 53 ps after the earliest, and the port registers lie
-within 22 ps.
+port sees one input. On the routed and extracted design of run ``13_release_2_0`` at SS, the last
+register is clocked 273 ps after the edge, 57 ps after the earliest, and the port registers lie
+within 21 ps, with 876 hold buffers in the block (1,048 in release 1.1's run ``11_slvt_gates``).
 
 There are 19 clock gates: one per bank and one for the record buffer. An ICGx1 cannot drive two
 25 fF macro clock pins, so each macro's ``rclk`` and ``wclk`` hang on one BUFx12f buffer on the gated
