@@ -142,3 +142,19 @@ What is left
 Setup (+2.3 ps) and hold (+1.1 ps) meet with thin margins. A chip that times the block flat may see
 a few ps less hold at the primitive bus, whose driver is the chip's. Both margins are smaller than
 release 1.1's, and the hold repair margin of 10 ps before routing was not changed.
+
+Release check
+-------------
+
+``signoff run signoff/hbin.toml --release`` on the same database, in the same clone and with the
+corrected pending list, ended in ``SIGNOFF FAIL`` on the die-area goal alone, since a release allows
+nothing open:
+
+::
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail die_area_um2/min: 31651 (at least 33000) [open: the outline is derived again ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL hbin (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The tag ``v2.0`` was therefore not set.
