@@ -8,13 +8,19 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-The block is signed off by the sign-off command, which ends in SIGNOFF PASS in run 11_slvt_gates.
-In that run the clock pin slew at TT is 38.1 ps at most, against the limit of 60 ps. The project's
-own clock tree check meets its aims for insertion delay (282.2 ps, aim 300 ps), skew (53.4 ps, aim
-60 ps) and port register skew (21.8 ps, aim 30 ps). It misses its aim for hold buffers, with 1,048
-against fewer than 1,000, which is listed as pending in the sign-off configuration. Every figure
-below that comes from a run names it. They are figures of run 11_slvt_gates, a clean run on the
-frozen outline. Figures that rest on the macros' typical-only views are marked as estimates.
+The released block is release 1.1, signed off by the sign-off command with SIGNOFF PASS in run
+11_slvt_gates on the 223.560 x 149.040 um outline. Every figure below that comes from a run names
+it, and unless marked otherwise they are figures of run 11_slvt_gates. Figures that rest on the
+macros' typical-only views are marked as estimates.
+
+Release 2.0, with 13-entry coalescers, is built and closed in run 13_release_2_0 but not released.
+Its outline is 217.890 x 145.260 um with the core 2.16 um inside it, and its sign-off verdict is
+SIGNOFF OPEN with one listed miss, the locked die-area goal, which still holds release 1.1's
+outline. In that run setup at SS is +2.3 ps, hold at FF +1.1 ps on the primitive bus input, the
+mean clock arrival at SS 233.0 ps, the port register skew 14.4 ps, the clock pin slew at TT
+42.4 ps, power on the workload 92.8 mW, and every aim of the own clock tree check is met (273.2 ps,
+56.9 ps of skew, 20.5 ps of port skew, 876 hold buffers). Its hand-off set is written by ``make
+signoff`` as below. The other figures of this manual have not been read again from it.
 
 Hand-off set
 ------------
