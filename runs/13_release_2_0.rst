@@ -158,3 +158,11 @@ nothing open:
    SIGNOFF FAIL hbin (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The tag ``v2.0`` was therefore not set.
+
+Repeat on the final pending list
+--------------------------------
+
+``make signoff`` ran again as one command on a clean clone of commit 7ef698f, whose flow inputs are
+those of 0135735, into an empty build folder (run 14, 80 minutes, 4,795 s). It wrote a database with
+the same sha256, ``7aaf5a60146a...``, ended in ``SIGNOFF OPEN`` (26 passed, the goals open on the
+die-area item alone), with the own checks (5 passed) and the hand-off check passing, and exited 0.
