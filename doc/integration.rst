@@ -8,19 +8,22 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-The released block is release 1.1, signed off by the sign-off command with SIGNOFF PASS in run
-11_slvt_gates on the 223.560 x 149.040 um outline. Every figure below that comes from a run names
-it, and unless marked otherwise they are figures of run 11_slvt_gates. Figures that rest on the
-macros' typical-only views are marked as estimates.
+Release 2.0, with 13-entry coalescers, is built and closed in run 13_release_2_0 but not released,
+and release 1.1 stays the released block. The sign-off command ends in SIGNOFF OPEN in run
+13_release_2_0, so the block is not yet signed off. The only miss it lists is the locked die-area
+goal of 33,000 to 33,400 um2, which still holds the outline of release 1.1, while the die of run
+13_release_2_0 is 31,650.7 um2.
 
-Release 2.0, with 13-entry coalescers, is built and closed in run 13_release_2_0 but not released.
-Its outline is 217.890 x 145.260 um with the core 2.16 um inside it, and its sign-off verdict is
-SIGNOFF OPEN with one listed miss, the locked die-area goal, which still holds release 1.1's
-outline. In that run setup at SS is +2.3 ps, hold at FF +1.1 ps on the primitive bus input, the
-mean clock arrival at SS 233.0 ps, the port register skew 14.4 ps, the clock pin slew at TT
-42.4 ps, power on the workload 92.8 mW, and every aim of the own clock tree check is met (273.2 ps,
-56.9 ps of skew, 20.5 ps of port skew, 876 hold buffers). Its hand-off set is written by ``make
-signoff`` as below. The other figures of this manual have not been read again from it.
+In that run the sign-off command finds +2.3 ps of setup at SS and +1.1 ps of hold at FF, the latter
+on the primitive bus input. It gives a mean clock arrival of 233.0 ps and a port register skew of
+14.4 ps at SS, and the clock pin slew at TT is 42.4 ps at most, against the limit of 60 ps. The
+sign-off command times the block with the project's own constraints, so its slacks differ slightly
+from those of the hand-off reports under Port timing. The project's own clock tree check meets
+every one of its aims, for insertion delay (273.2 ps, aim 300 ps), skew (56.9 ps, aim 60 ps), port
+register skew (20.5 ps, aim 30 ps) and hold buffers (876, aim fewer than 1,000). Every figure below
+that comes from a run names it. They are figures of run 13_release_2_0, a clean run on the outline
+derived for the 13-entry coalescers. Figures that rest on the macros' typical-only views are marked
+as estimates.
 
 Hand-off set
 ------------
@@ -76,15 +79,15 @@ without derates.
 =================================== ================= ================= =================
 Insertion delay, rise and fall (ps) SS                FF                TT
 =================================== ================= ================= =================
-earliest register                   188.0, 194.2      127.9, 131.9      149.1, 153.8
-latest register                     258.3, 272.5      177.8, 185.5      205.4, 215.4
+earliest register                   182.6, 188.4      123.1, 126.3      144.0, 147.8
+latest register                     249.5, 261.7      169.5, 179.1      196.9, 204.3
 =================================== ================= ================= =================
 
-Figures of run 11_slvt_gates.
+Figures of run 13_release_2_0.
 
-The port budgets of the SDC count from ``g_fine[13].bank.read_bound[35]$_DFF_P_/CLK``, whose clock
-arrives 220.8 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
-11_slvt_gates).
+The port budgets of the SDC count from ``g_fine[10].bank.memory_data[0]$_DFF_P_/CLK``, whose clock
+arrives 224.1 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
+13_release_2_0).
 
 Port timing
 -----------
@@ -114,35 +117,35 @@ the bits of each port, and clock to output is taken at 5.76 fF.
 =============================== ============== ============== ============== ==============
 Port (ps)                       Setup SS       Hold SS        Setup FF       Hold FF
 =============================== ============== ============== ============== ==============
-``prim_data``                   147            152            43             118
-``prim_valid``                  179            120            48             108
-``rst_n``                       -81            122            -84            110
-``rec_ready``                   161            144            79             119
-``scan_en``                     1,777          176            1,220          117
-``scan_in``                     -48            165            -72            119
+``prim_data``                   65             164            -6             124
+``prim_valid``                  77             123            -8             109
+``rst_n``                       -85            126            -85            111
+``rec_ready``                   143            138            86             110
+``scan_en``                     1,596          134            1,147          109
+``scan_in``                     -47            161            -70            120
 =============================== ============== ============== ============== ==============
 
 =============================== ============== ==============
 Clock to output (ps)            SS             FF
 =============================== ============== ==============
-``prim_ready``                  408            243
-``rec_valid``                   446            263
-``rec_data``                    454            265
-``scan_out``                    529            314
+``prim_ready``                  400            239
+``rec_valid``                   461            268
+``rec_data``                    445            257
+``scan_out``                    494            292
 =============================== ============== ==============
 
-Figures of run 11_slvt_gates.
+Figures of run 13_release_2_0.
 
 On the extracted database, in one session per mode and corner, the block meets its budgets.
 
 =========== ================== ================== ================== ==================
 Mode        Setup SS (ps)      Hold SS (ps)       Setup FF (ps)      Hold FF (ps)
 =========== ================== ================== ================== ==================
-func        +5.6               +28.5              +217.1             +5.0
-shift       +830.6             +20.3              +1,507.6           +5.0
+func        +2.3               +31.1              +204.5             +4.6
+shift       +1,017.6           +31.1              +1,579.5           +4.6
 =========== ================== ================== ================== ==================
 
-Figures of run 11_slvt_gates. Paths that start or end at a macro rest on its typical-only view
+Figures of run 13_release_2_0. Paths that start or end at a macro rest on its typical-only view
 with 10% derate, so their slacks are estimates.
 
 Reset
@@ -216,8 +219,8 @@ Placement
 The abstract obstructs M1 to M9 and the threshold-implant layers over the whole outline. Each pin is
 cut out of its layer's obstruction with one track of clearance, 0.048 um on M4 and M5 and 0.080 um
 on M9, so the chip reaches the signal pins from outside the outline and its grid lands on the M9
-supply pins. Nothing of the chip routes across a copy. The outline is 223.560 x 149.040 um and the
-core 219.240 x 144.720 um, so the cells of the block sit 2.16 um inside the outline on every side.
+supply pins. Nothing of the chip routes across a copy. The outline is 217.890 x 145.260 um and the
+core 213.570 x 140.940 um, so the cells of the block sit 2.16 um inside the outline on every side.
 
 The buses run straight to the neighbours only where the pin orders keep their north-to-south
 sense.
@@ -246,8 +249,8 @@ Power
 The block has one supply pair, VDD and VSS at 0.7 V. Its supply pins are the M9 straps of its grid,
 1.6 um wide and running the height of the core, in pairs repeating every 21.6 um. Measured from the
 west edge of the outline, the VSS straps are centred at 6.16 + 21.6 k um and the VDD straps at
-9.36 + 21.6 k um, for k from 0 to 9, on the outline of 223.560 x 149.040 um with the core 2.16 um
-inside it (run 11_slvt_gates). M8 straps of the same size lie beneath them. The chip's M9 grid
+9.36 + 21.6 k um, for k from 0 to 9, on the outline of 217.890 x 145.260 um with the core 2.16 um
+inside it (run 13_release_2_0). M8 straps of the same size lie beneath them. The chip's M9 grid
 joins the block on these straps at the same pitch and offset. Inside, the grid runs down through
 M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps over each macro join the macro's M4
 supply pins.
@@ -256,11 +259,11 @@ The block is budgeted 2% of the supply, 14 mV, of static drop on each rail, meas
 pins. The drop of the chip's grid adds to it, so the chip keeps its own share apart.
 
 =========================================== ======================================================
-Figure                                      Run 11_slvt_gates
+Figure                                      Run 13_release_2_0
 =========================================== ======================================================
-static drop from the M9 pins, estimate      VDD 1.39% (9.75 mV), VSS 1.41% (9.88 mV)
-power on the throughput workload at TT,     94.3 mW a copy, of which macros 68.2 mW and leakage
-estimate                                    2.9 mW, and 754 mW for eight copies
+static drop from the M9 pins, estimate      VDD 1.47% (10.3 mV), VSS 1.42% (9.92 mV)
+power on the throughput workload at TT,     92.8 mW a copy, of which macros 68.2 mW and leakage
+estimate                                    2.9 mW, and 742 mW for eight copies
 leakage in the timing models                SS 3.48 mW, FF 2.90 mW, TT 2.93 mW
 =========================================== ======================================================
 
@@ -274,20 +277,20 @@ inverted output, so each flop inverts the shifted data. No inverter sits on a li
 =========== =========== ==================================================
 Chains      Flops       ``scan_out[i]`` gives the data of ``scan_in[i]``
 =========== =========== ==================================================
-0 to 11     834 each    true
-12 to 15    833 each    inverted
+0 to 5      802 each    true
+6 to 15     801 each    inverted
 =========== =========== ==================================================
 
-Figures of run 11_slvt_gates, 13,340 scan flops in all.
+Figures of run 13_release_2_0, 12,822 scan flops in all.
 
-``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,777 ps at SS is more than a
+``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,596 ps at SS is more than a
 functional cycle, so it changes only while the clock runs at the shift period, and the chip holds it
-low in the functional mode. Its hold is 176 ps at SS and 117 ps at FF (run 11_slvt_gates).
+low in the functional mode. Its hold is 134 ps at SS and 109 ps at FF (run 13_release_2_0).
 
 What was run
 ------------
 
-The hand-off set was written by ``make signoff`` in run 11_slvt_gates on a clean clone of the
+The hand-off set was written by ``make signoff`` in run 13_release_2_0 on a clean clone of the
 repository, from the database of its second ECO stage. The check that ``make handoff-check`` runs
 passed on the set, and OpenROAD read back its LEF and its three timing models without error. The
 database was not extracted again to compare the SPEF. The set has not been read by a chip-level
