@@ -102,5 +102,5 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-min = 33000
-max = 33400
+min = 31500
+max = 31800
