@@ -8,11 +8,11 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-Release 2.0, with 13-entry coalescers, is built and closed in run 13_release_2_0 but not released,
-and release 1.1 stays the released block. The sign-off command ends in SIGNOFF OPEN in run
-13_release_2_0, so the block is not yet signed off. The only miss it lists is the locked die-area
-goal of 33,000 to 33,400 um2, which still holds the outline of release 1.1, while the die of run
-13_release_2_0 is 31,650.7 um2.
+The hand-off set comes from release 2.0, with 13-entry coalescers, tag v2.0. Its database is the
+routed database of the last ECO stage of run 13_release_2_0, 6_2_eco.odb with sha256
+7aaf5a60146a320a848658d6b95dd79c80191b1222aa6e17b4f644a3d547c56f, which run 14 built again bit for
+bit. The release check of the sign-off command on that database ends in SIGNOFF PASS, with the die
+inside the die-area goal of 31,500 to 31,800 um2.
 
 In that run the sign-off command finds +2.3 ps of setup at SS and +1.1 ps of hold at FF, the latter
 on the primitive bus input. It gives a mean clock arrival of 233.0 ps and a port register skew of

@@ -166,3 +166,22 @@ Repeat on the final pending list
 those of 0135735, into an empty build folder (run 14, 80 minutes, 4,795 s). It wrote a database with
 the same sha256, ``7aaf5a60146a...``, ended in ``SIGNOFF OPEN`` (26 passed, the goals open on the
 die-area item alone), with the own checks (5 passed) and the hand-off check passing, and exited 0.
+
+Release check on the locked goal of the new outline
+---------------------------------------------------
+
+Commit 90303f3 copies the locked limits, whose die-area goal is now 31,500 to 31,800 um2, and removes
+the pending list, under which nothing failed any more. ``signoff run signoff/hbin.toml --release``
+ran from that commit on run 14's database (sha256 ``7aaf5a60146a...c56f``, the database of run 13)
+in run 14's clone, with 12 cores, in 793 s:
+
+::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=61224 die_area_um2=31651 core_area_um2=30101 cell_area_um2=9672.4 ...
+   SIGNOFF PASS hbin: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``signoff.csv`` of run 13. The lock check does not apply
+in a clone outside the project's tree, and ``signoff lock`` in the project's own tree gave ``LOCK
+PASS`` (17 locked files, no pending row). Commit 90303f3 carries the annotated tag ``v2.0``.

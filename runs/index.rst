@@ -14,8 +14,8 @@ signoff`` on clean clones into empty build folders. Run 10 was stopped in its EC
 kernel for lack of memory, and its DRC column is the router's count after detailed routing. Runs 12
 and 13 are ``make signoff`` on clean clones into empty build folders, with 13-entry coalescers on
 the 217.890 x 145.260 um die. Run 12 was stopped in its first ECO stage, and its slack columns are
-that stage's own reading of the extracted wires. Run 13's verdict is the sign-off command's second
-run on the same database, with the pending row's key corrected.
+that stage's own reading of the extracted wires. Run 13's verdict is the release check on its
+database, from commit 90303f3 with the locked goal of the new outline.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
@@ -47,8 +47,8 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             passed
 ``12_coalescer_depth``      ECO stage,  -0.9      -1.9       +5.0   0          0     -
                             stopped
-``13_release_2_0``          sign-off,   +2.3      0          +1.1   0          0     9,672
-                            open
+``13_release_2_0``          release,    +2.3      0          +1.1   0          0     9,672
+                            passed
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
 The sign-off figures of run ``13_release_2_0`` are in ``signoff.csv``, written by ``signoff run

@@ -11,14 +11,15 @@ banks and a four-macro record buffer.
 
 Release 2.0 cuts each mid bank's coalescer from 16 entries to 13, the depth that the reservation
 needs (specification, Reservation, and Occupancy proof), and derives the outline again at 53%
-utilization. It is built and closed, but not released. `make signoff` on a clean clone of commit
-0135735 (run `13_release_2_0`) passes every check of the sign-off command except the die-area goal
-of the locked limits, which still holds release 1.1's outline (33,000 to 33,400 um2) where the new
-die has 31,650.7 um2. That goal stands in `signoff/pending` with the new die and its derivation,
-so the verdict is `SIGNOFF OPEN`, and `signoff run --release`, which allows nothing open, fails on
-it. The design is therefore not signed off, and the tag `v2.0` waits for the locked goal to follow
-the outline. The project's own checks pass, every clock tree aim among them, and so does the
-hand-off check. Release 1.1 (tag `v1.1`) stays the released design.
+utilization. Release 2.0 is the released design, tag `v2.0` on commit 90303f3. Its database was
+made by `make signoff` in run `13_release_2_0` and again, bit for bit, in run 14. The release check,
+`signoff run signoff/hbin.toml --release` from commit 90303f3 on that database, ended in
+
+    SIGNOFF PASS hbin: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock comparison does not apply in a clone outside the project's tree, and `signoff lock` gave
+`LOCK PASS` in the project's own tree. The project's own checks pass, every clock tree aim among
+them, and so does the hand-off check.
 
 ## Targets
 
@@ -39,7 +40,7 @@ typical-only views and are estimates.
 | Sustained rate | at least 0.9 primitives per cycle | 0.973 | bench `+test=workload` |
 | Record latency | at most 10 cycles | 10 | bench `+test=workload` |
 | Bank round trip, spread over banks | at most 6 cycles, equal | 4 cycles (RTL assertion), spread 0 | bench `+test=workload` |
-| Die | 1.5:1, 33,000 to 33,400 um2 (locked, release 1.1's outline) | 217.890 x 145.260 um, 31,650.7 um2 (missed, listed) | sign-off goal, floorplan check |
+| Die | 1.5:1, 31,500 to 31,800 um2 | 217.890 x 145.260 um, 31,650.7 um2 | sign-off goal, floorplan check |
 | Utilization, routed | 53% | 52.9% | sign-off, floorplan check |
 | SLVT share | at most 35% of cells | 11.8% | own check |
 | Cells | about 50,000 planned | 61,224 synthesized, 62,438 placed after routing | sign-off |
@@ -135,10 +136,6 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
-- The locked die-area goal holds release 1.1's outline, 33,000 to 33,400 um2. The outline derived
-  for 13 entries is 217.890 x 145.260 um, 31,650.7 um2 (specification, Floorplan), and the goal's
-  item `hbin:goals:die_area_um2/min` stands in `signoff/pending`. Until the locked goal follows,
-  the verdict is `SIGNOFF OPEN`, `signoff run --release` fails, and 2.0 is not tagged.
 - Margins are thin: setup +2.3 ps at SS and hold +1.1 ps at FF, both smaller than release 1.1's.
   The hold path is the primitive bus into its port register, whose driver is the chip's, so a chip
   that times the block flat may see less.
@@ -153,15 +150,17 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Release notes
 
-Release 2.0 is built and closed on commit 0135735 and is not released. `make signoff` in run
-`13_release_2_0`, on a clean clone of that commit, built the hand-off set from database
-`6_2_eco.odb` with sha256 `7aaf5a60146a320a848658d6b95dd79c80191b1222aa6e17b4f644a3d547c56f`. The
-own checks (5 passed) and `make handoff-check` passed. The sign-off command first ended in `SIGNOFF
-FAIL`, because the pending row named the goal and not its item `die_area_um2/min`. With the key
-corrected in commit 7ef698f, which changes only the pending list, the sign-off command on the same
-database ended in `SIGNOFF OPEN` with the die-area goal as its only miss. The tag `v2.0` is set only
-once `signoff run signoff/hbin.toml --release` passes against the locked limits, which needs their
-die-area goal to take the new outline.
+Release 2.0 is the annotated tag `v2.0` on commit 90303f3. `make signoff` in run
+`13_release_2_0`, on a clean clone of commit 0135735, built the hand-off set from database
+`6_2_eco.odb` with sha256 `7aaf5a60146a320a848658d6b95dd79c80191b1222aa6e17b4f644a3d547c56f`, and
+run 14 built the same database again on a clean clone of commit 7ef698f. The own checks (5 passed)
+and `make handoff-check` passed in both. The locked die-area goal then held release 1.1's outline,
+so the sign-off command ended in `SIGNOFF OPEN` with that goal as its only miss. Commit 90303f3
+takes the locked goal of the new outline (31,500 to 31,800 um2) and empties the pending list. The
+release check, `signoff run signoff/hbin.toml --release` from that commit on run 14's database in
+its clone, ended in `SIGNOFF PASS` with 28 checks passed, the record check against run 13's figures
+among them, in 13 minutes on 12 cores. The commits from 0135735 to 90303f3 change only the
+documents, the run records, the locked limits and the pending list.
 
 Changes since release 1.1:
 
