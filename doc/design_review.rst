@@ -298,3 +298,49 @@ The findings were in the text of the specification, which was corrected.
      - low
      - The pipeline section names edges 1 and 2.
      - ``+test=two_column`` (``prim_ready`` high in the cycle after a two-column primitive fails)
+
+Review of the record direction change
+-------------------------------------
+
+The change of release 2.1, bit 30 of every record carrying the depth direction that chose its far
+bound, was reviewed from the requirements, the specification and the RTL patch. The cases worked
+were a direction packet on the edge right before and right after a primitive, record sets waiting
+in the record buffer across a direction change with ``rec_ready`` low and the bypass with the buffer
+empty, a two-column level-1 primitive with a direction change behind it, a split primitive right
+behind another, the macro's read data held behind a full skid register, a reset in mid-traffic and
+the first primitive after it, and a bank clear between two directions. In each, bit 30 of every
+valid record follows the rule, and no fault was found in the design. The findings were in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 35 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - "The direction register holds the last direction packet accepted before the primitive" is
+       untrue across a reset. After a direction packet of 1, a reset and then a primitive, the
+       primitive carries 0, as the interface requires, while the sentence predicts 1.
+     - low (text)
+     - The register holds the direction of the last direction packet accepted since reset, else 0.
+     - ``+test=direction`` (direction 1, reset in mid-traffic, first primitive after it)
+   * - 16
+     - The text named only the stage-1 register as the place where a primitive takes the direction.
+       A packet accepted right behind a split primitive takes it into the waiting register, one edge
+       earlier. The value cannot differ, since the only packet that could change the register in
+       between is that packet itself.
+     - low (text)
+     - The text names the waiting register as well.
+     - ``+test=direction`` (split primitive, a primitive right behind it, then a direction change)
+   * - 17
+     - "Nothing else at the ports changes" is untrue for lanes whose ``rec_valid`` is low. Idle
+       slots carry the current direction through the return, skid and output registers, so bits 94,
+       158 and 222 can be 1 on invalid lanes where release 2.0 drove 0.
+     - low (text)
+     - The interface states that ``rec_data`` of an invalid lane is undefined, as every other bit of
+       such a lane already is in release 2.0, and the change is described for valid lanes only. No
+       gate was added.
+     - the bench compares valid lanes only

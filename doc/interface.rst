@@ -89,11 +89,16 @@ Bits      Field     Meaning
 21:16     tx        tile column at the record's level
 27:22     ty        tile row at the record's level
 29:28     level     0 to 3
-39:30     -         zero
+30        dir       depth direction that chose ``far`` (from release 2.1)
+39:31     -         zero
 63:40     id        primitive id
 ========= ========= ======================================================================
 
 At levels 1 and 2 the unused upper bits of ``tx`` and ``ty`` are zero. At level 3 both are zero.
+
+Bit 30 is the depth direction in force for the record's primitive, the one that chose its far bound
+(see Far bound). A tile-list writer can therefore merge far bounds from records alone, without
+following the configuration packets. Release 2.0 drives bit 30 low in every record.
 
 Binning
 -------
@@ -137,7 +142,8 @@ Record lanes
 
 The record of tile (ty, tx) leaves on lane ``k = {ty[0], tx[0]}`` at every level. The tiles of one
 primitive all have different lanes. The records of one primitive form one record set, which is
-presented in one cycle on its lanes, with ``rec_valid`` low on the other lanes.
+presented in one cycle on its lanes, with ``rec_valid`` low on the other lanes. ``rec_data`` of a lane
+whose ``rec_valid`` is low is undefined.
 
 Far bound
 ~~~~~~~~~

@@ -237,6 +237,32 @@ stage-1 register to the record lanes, and stays high while the sets held and in 
 130 places: 128 rows, the skid register and the output register. A primitive found empty or outside
 the region leaves the count one cycle after stage 1.
 
+Depth direction in records
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 each record carries in bit 30 the depth direction that chose its far bound. A
+packet takes the ingress stage's direction register into its slot as it leaves the ingress register,
+into the stage-1 register or, behind a split primitive, into the waiting register. The direction
+register holds the direction of the last direction packet accepted since reset, and 0 (less) if
+there was none. The direction then travels in the slot and the lane tag pipe with the primitive, so
+a configuration packet that follows the primitive never reaches its records. Each lane's return
+register takes the tag's direction on the same edge as the far bound that the direction selected.
+From there bit 30 is one more bit of the record. The hold register of a held first column keeps it
+beside the held far bound, so both columns of a split primitive carry the same direction. The record
+buffer stores it in bit 30 of the row, which release 2.0 wrote as zero, and the skid and output
+registers load it with the rest of the record.
+
+Nothing else changes on valid lanes. As in release 2.0, the return, skid and output registers load
+on lanes without a record too, so bit 30 of a lane whose ``rec_valid`` is low follows the idle
+slots' direction, where release 2.0 held it low. Release 2.0 ties bit 30 low, and its constant
+output register bits are absent from its netlist.
+
+The change adds one return register per lane, two hold registers and one skid and one output
+register bit per lane, 14 flops in the RTL. Every lane's tag carries the same direction, so
+synthesis merges the four return registers into one and the two hold registers into one, and the
+netlist gains 10 flops. The record buffer's bit-30 write data and the four ``rec_data`` bits that
+release 2.0 ties low are connected to the new logic.
+
 Configuration, clear and reset
 ------------------------------
 
