@@ -493,6 +493,49 @@ to a scratch copy of the RTL, with the RTL assertions off as in the mutant check
 register starting at zero and at one, and it failed with each mutant it was meant for and passed
 without. Gate-level runs have not been made.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 is tested with a patched copy of the testbench and reference model (``eco/tb.patch``),
+which ``make eco-source`` applies beside the RTL patch. The frozen bench stays the one of release
+2.0. The model gives bit 30 of each record the direction in force when its primitive was accepted.
+The bench compares bits 39:31 with the model's zeros as before, and checks bit 30 of every valid
+lane on its own, naming the path that the set took (bypass or record buffer). It works that path out
+from the ports, from the number of earlier sets still waiting when the set reaches the egress stage.
+Every run prints the counts of direction 0 and 1 records by path and for the held first column.
+
+The twelfth run, ``+test=direction``, applies direction changes around primitives and checks that
+each of its cases happened at least as often as the table gives, with seed 1.
+
+==================================================== =========== ==========
+Case                                                 Count       Minimum
+==================================================== =========== ==========
+direction change on the edge after a primitive       276         20
+direction change on the edge before a primitive      267         20
+direction change right behind a two-column primitive 34          8
+bypass records, direction 0 and 1                    265 and 146 20 each
+record buffer records, direction 0 and 1             414 and 391 100 each
+held first column records, direction 0 and 1         54 and 24   8 each
+bank clear between two directions                    8           4
+first primitive after a reset from direction 1       8           4
+direction packet accepted at edge r + 1 of a reset   8           4
+==================================================== =========== ==========
+
+All 12 runs pass on the patched RTL in under 1 s together, and ``signoff run signoff/hbin_eco.toml
+--only lock,design,bench`` passes. ``make eco-bench-fails``, on every landing, builds the patched bench
+around three bad copies of the RTL and requires the direction run to fail on each with its bit-30 message: release
+2.0's RTL, whose bit 30 is always low (537 errors, one for each direction 1 record), a held first
+column that drops its direction (24 errors) and a record buffer that drops bit 30 (391 errors).
+
+A held column that takes the live lane's direction in place of the held one is not a useful
+mutant. The stage-1 register holds the same slot while the second column issues, so the live lane
+carries the same direction as the held register, and no bench can tell them apart.
+
+Under the release 2.1 configuration the coverage and mutant checks give 99.6% of lines and 99.5% of
+branches, and 28 of 30 and 18 of 20 mutants caught, with the survivors 14, 27, 99 and 106 of release
+2.0's draw (``signoff run signoff/hbin_eco.toml --only coverage,mutants`` on commit 6abe0e0). No
+mutant of that draw falls in the new logic, whose faults the three bad copies above stand for.
+
 Checks of the layout
 --------------------
 
@@ -550,3 +593,46 @@ the sign-off command holds to 10 and 0 as goals.
 
 The design is one flat block with no hardened partition, so timing across levels does not apply:
 every path is timed flat by the sign-off command.
+
+CI time
+-------
+
+In a clean run of ``.ci/run`` on commit 90303f3, in which ``make ci`` ran its 21 steps one after
+the other, CI took 32 min 20 s. The times below come from that run. Other jobs shared the 15-core
+machine, at a mean load of 6.4 over the run.
+
+=============================== ========
+Step                            Time (s)
+=============================== ========
+``function``                    191
+``place``                       586
+``early``                       66
+``floorplan``                   8
+``floorplan-bad-input``         under 1
+``vt-share``                    1
+``vt-share-bad-input``          2
+``xcheck``                      16
+``xcheck-bad-input``            107
+``scan-shift``                  146
+``scan-shift-bad-input``        143
+``handoff-bad-input``           4
+``gate-check``                  95
+``gate-check-bad-input``        104
+``reset-check``                 under 1
+``reset-check-bad-input``       120
+``coalescer-check``             under 1
+``coalescer-check-bad-input``   109
+``prove``                       15
+``prove-bad-input``             17
+``trace-compare``               210
+total                           1,940
+=============================== ========
+
+``scripts/ci.sh`` starts each step once the steps that it depends on have ended and the threads
+that its tools are pinned to fit within ``CI_CORES`` (12 unless set). Steps that share a build
+folder or a make target run in turn. Each step's log is kept in ``build/ci`` and printed when the
+step ends, and a table of start, wall and CPU times closes the run. The placement and the two scan
+shift steps after it form the longest chain, 875 s of the sequential run. A clean run of
+``.ci/run`` on commit d2736c7, which differs from 90303f3 in documents only, with this
+``scripts/ci.sh`` in place of the sequential one, took 15 min 23 s at a mean load of 11.6. Its
+``eco-function`` step failed at once, since that commit has no ``make eco-source``.
