@@ -34,17 +34,17 @@ ECO_STAGE = $(ECO_DIR)/7_2_hold
 
 .PHONY: eco-function eco-hold eco-release handoff-eco handoff-check-eco check-eco input-hold input-hold-fails
 
-$(ECO_DIR)/7_1_function.inputs: $(ECO_START).odb $(ECO_START).spef $(ECO_START).v $(ECO_DIR)/synth.v \
+$(ECO_DIR)/7_1_function.inputs: $(ECO_START).odb $(ECO_START).spef $(ECO_START).v $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v \
 		scripts/eco_difference.py flow/eco_function.tcl flow/platform.tcl $(FLOW_CORNERS) flow/route_check.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_DIR)/7_1_function.odb: $(ECO_DIR)/7_1_function.inputs
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "7_1_function: scripts/eco_difference.py, flow/eco_function.tcl"
-	@python3 scripts/eco_difference.py --start $(ECO_START).v --patched $(ECO_DIR)/synth.v \
-		--out $(ECO_DIR)/7_1_function.patch.tcl > $(ECO_DIR)/logs/7_1_difference.log 2>&1 \
+	@python3 scripts/eco_difference.py --start $(ECO_START).v --synthesized $(FLOW_DIR)/synth.v \
+		--patched $(ECO_DIR)/synth.v --output $(ECO_DIR)/eco_difference.json > $(ECO_DIR)/logs/7_1_difference.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/7_1_difference.log; exit 1; }
-	@FLOW_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/7_1_function.patch.tcl \
+	@FLOW_DIR=$(ECO_DIR) ECO_START=$(ECO_START).odb ECO_DIFFERENCE=$(ECO_DIR)/eco_difference.json \
 		/usr/bin/time -f "7_1_function: %e s, %M KB" -o $(ECO_DIR)/logs/7_1_function.time \
 		$(OPENROAD) flow/eco_function.tcl > $(ECO_DIR)/logs/7_1_function.log 2>&1 \
 		|| { tail -40 $(ECO_DIR)/logs/7_1_function.log; exit 1; }

@@ -152,15 +152,20 @@ eco: $(FLOW_DIR)/6_2_eco.gds $(FLOW_DIR)/reports/6_2_eco_report.log
 
 views: $(FLOW_VIEWS)
 
-# The whole flow from synthesis to the ECO's GDS and the hand-off set, then every
-# check of the sign-off command, the project's own checks on the routed design
-# and the check of the hand-off set. All run to the end, and the target fails if
-# any found a miss.
-signoff: eco handoff
+# Release 2.0 from synthesis to the ECO's GDS and the hand-off set, then
+# release 2.1's ECO stages on its routed database and 2.1's hand-off set. Each
+# release gets every check of the sign-off command, the project's own checks on
+# its routed design and the check of its hand-off set. All run to the end, and
+# the target fails if any found a miss.
+signoff: eco handoff eco-release handoff-eco
 	@status=0; \
 	signoff run $(CONFIG) -j 12 --record --out $(BUILD)/signoff/hbin || status=1; \
 	bash scripts/own_checks.sh $(ROUTED) || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory input-hold-fails || status=1; \
+	signoff run signoff/hbin_eco.toml -j 12 --record --out $(BUILD)/signoff/hbin_eco || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory handoff-check-eco || status=1; \
 	exit $$status
 
 # The project's own checks on the routed database and its netlist

@@ -15,7 +15,9 @@ kernel for lack of memory, and its DRC column is the router's count after detail
 and 13 are ``make signoff`` on clean clones into empty build folders, with 13-entry coalescers on
 the 217.890 x 145.260 um die. Run 12 was stopped in its first ECO stage, and its slack columns are
 that stage's own reading of the extracted wires. Run 13's verdict is the release check on its
-database, from commit 90303f3 with the locked goal of the new outline.
+database, from commit 90303f3 with the locked goal of the new outline. Run 15 is release 2.1's
+ECO stages as trials on copies of run 14's routed database, and its DRC column is the router's own
+count after the functional stage, of which the unchanged database gives 68.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
@@ -49,6 +51,8 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             stopped
 ``13_release_2_0``          release,    +2.3      0          +1.1   0          0     9,672
                             passed
+``15_eco_direction``        ECO stages, -         -          -      -          127   -
+                            stopped
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
 The sign-off figures of run ``13_release_2_0`` are in ``signoff.csv``, written by ``signoff run

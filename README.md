@@ -21,6 +21,21 @@ The lock comparison does not apply in a clone outside the project's tree, and `s
 `LOCK PASS` in the project's own tree. The project's own checks pass, every clock tree aim among
 them, and so does the hand-off check.
 
+## Release 2.1, not released
+
+Release 2.1 sets bit 30 of every record (`dir`) to the depth direction that chose the record's far
+bound, so that a tile-list writer can merge far bounds without following configuration packets
+(interface specification, Records). Nothing else on valid lanes changes. Release 2.0 drives the bit
+low. The change is an ECO on release 2.0's routed database: the RTL and bench changes are patches in
+`eco/`, which make applies to copies, and `signoff/hbin_eco.toml` judges the result against the
+same locked limits, with release 2.0's database as its frozen start.
+
+Release 2.1 is not released and has no target table yet. Its bench passes every run on the patched
+RTL, and the ECO configuration's bench, coverage and mutant checks pass. The ECO stages derive the
+change (10 flops and 48 gates), place, clock and stitch it, but their detailed routes stopped with
+router markers, most of which the router also reports on the unchanged release 2.0 database (run
+`15_eco_direction`). No release 2.1 database has been signed off, so the tag `v2.1` is not set.
+
 ## Targets
 
 Figures of run `13_release_2_0` (`make signoff` on a clean clone of commit 0135735, into an empty
@@ -88,7 +103,11 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make route` | clock tree, hold repair in both modes, global and detailed routing |
 | `make eco` | fill and extraction (`final`), the two ECO stages on the routed database, GDS, timing and power reports |
 | `make handoff` | the hand-off set in `build/hbin/handoff/` (below) |
-| `make signoff` | the whole flow to GDS and the hand-off set, then `signoff run signoff/hbin.toml --record`, the project's own checks on the routed design and the check of the hand-off set |
+| `make eco-source` | release 2.1's RTL and bench: copies of `rtl/` and `tb/` in `build/eco/src/` with the patches of `eco/` applied |
+| `make eco-bench-fails` | release 2.1's bench on release 2.0's RTL and on two mutants of the change, each of which must fail the direction run |
+| `make eco-release` | release 2.1's ECO stages on a copy of release 2.0's routed database (`build/eco/`), its GDS and reports |
+| `make handoff-eco`, `make check-eco` | release 2.1's hand-off set, and the project's own checks with the input hold check on its database |
+| `make signoff` | release 2.0's flow to GDS and its hand-off set, then release 2.1's ECO stages and set, and for each release `signoff run` on its configuration, the project's own checks and the check of the hand-off set |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-routed` | the project's own checks on the routed design |
 | `make ci` | the test command of every landing (below) |
@@ -104,8 +123,10 @@ takes up to 29 GB, so two at once, or a detailed route beside an ECO stage's rou
 through global placement, `signoff run --early` on the placed database, and on the placed design the
 floorplan check, the SLVT share, the four-state reset check and the scan shift, the clock gate,
 reset and coalescer rule checks and the occupancy proof, each with its failure test on a bad input,
-the trace comparison with release 1.1 and the failure test of the hand-off check. It ends with a
-line `ci: N passed, N failed`.
+the trace comparison with release 1.1 and the failure test of the hand-off check. For release 2.1 it
+applies the patches and runs `signoff run signoff/hbin_eco.toml --only lock,design,bench` and `make
+eco-bench-fails`. Independent steps run side by side within `CI_CORES` (12 unless set), and the run
+ends with a table of step times and a line `ci: N passed, N failed`.
 
 `signoff` is the project's sign-off; only `SIGNOFF PASS` is signed off. The project's own checks
 stand beside it for what it does not judge (scan chains, unknown outputs after reset, the SLVT share,
@@ -136,6 +157,8 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
+- Release 2.1's ECO stages do not yet end in a routed database (run `15_eco_direction`). Their
+  scan stitching balances chain lengths and so leaves four links of 85 to 109 um.
 - Margins are thin: setup +2.3 ps at SS and hold +1.1 ps at FF, both smaller than release 1.1's.
   The hold path is the primitive bus into its port register, whose driver is the chip's, so a chip
   that times the block flat may see less.
