@@ -636,3 +636,9 @@ shift steps after it form the longest chain, 875 s of the sequential run. A clea
 ``.ci/run`` on commit d2736c7, which differs from 90303f3 in documents only, with this
 ``scripts/ci.sh`` in place of the sequential one, took 15 min 23 s at a mean load of 11.6. Its
 ``eco-function`` step failed at once, since that commit has no ``make eco-source``.
+
+With the two release 2.1 steps added, a clean run of ``.ci/run`` on commit d6fae76 passed all 23
+steps in 22 min 41 s (1,361 s) on 12 cores. A detailed route of 8 threads ran beside it for the
+whole run, and its placement step took 664 s against 586 s in the sequential run. The release 2.1
+steps took 131 s (``eco-function``) and 386 s (``eco-bench-bad-input``), and the longest chain,
+placement and the two scan shift steps, ended at 934 s.
