@@ -53,10 +53,10 @@ the clock tree and the supply nets. One iteration of ``detailed_route`` on the u
 database, with no cell or wire changed, reports 68 markers, while the sign-off command finds no
 routing or DRC violation in that database (run 13, and the release check of run 14). The router's
 own check of a database read back therefore does not tell the ECO's markers from those it finds on
-any routed database of this flow. A second trial of the hold stage sorts the markers by
-their nets. Its second route attempt left 80 markers, 12 on nets that it routed and 68 on nets left
-alone, the count that the unchanged database gives. The 12 are the ECO's own and were not yet
-cleared when the run was stopped.
+any routed database of this flow. A second trial of the hold stage sorts the markers by their nets.
+Its second route attempt left 80 markers, 12 on nets that it routed and 68 on nets left alone, the
+count that the unchanged database gives, and its third attempt left the same 80. The 12 are the
+ECO's own and the stage stopped on them.
 
 Hold at the primitive bus
 -------------------------
