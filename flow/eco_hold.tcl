@@ -126,7 +126,8 @@ proc input_slack {pin} {
   return [expr {[[lindex $path_ends 0] slack] * 1e12}]
 }
 
-# Markers of the router's report that name a net routed here or a new cell.
+# Markers of the router's report that name a net routed here or a new cell,
+# each with its box in um.
 # The report writes names as the database holds them, backslashes included,
 # so its lines are split on spaces rather than read as lists.
 proc own_markers {report touched added_names} {
@@ -139,6 +140,7 @@ proc own_markers {report touched added_names} {
     set start [lindex $marker 0]
     set sources ""
     regexp -start $start -line {srcs:\s*(.*)$} $text -> sources
+    regexp -start $start {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text -> x0 y0 x1 y1
     set mine 0
     foreach source [split [string trim $sources]] {
       if {[regexp {^net:(.*)$} $source -> name] && [dict exists $touched $name]} {
@@ -148,7 +150,7 @@ proc own_markers {report touched added_names} {
       }
     }
     if {$mine} {
-      lappend own [string trim $sources]
+      lappend own [list [string trim $sources] $x0 $y0 $x1 $y1]
     } else {
       incr other
     }
@@ -191,6 +193,7 @@ if {[dict size $short]} {
         [expr {$slack + $after - $before}]]
     }
   }
+  set added_names [lmap inst $added {$inst getName}]
   puts "buffers added: [llength $added]"
 
   # Cells of the start stay where they are: only the new buffers are legalized.
@@ -205,14 +208,18 @@ if {[dict size $short]} {
   foreach inst $added {
     dict set wanted [$inst getName] [$inst getLocation]
   }
+  # A free site each side of a new buffer leaves its neighbours' pins room.
+  set_placement_padding -instances $added_names -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $added_names -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   foreach inst $added {
     lassign [dict get $wanted [$inst getName]] x0 y0
     lassign [$inst getLocation] x1 y1
-    puts [format "%s placed %.2f um from its register" [$inst getName] \
+    puts [format "%s at %.2f %.2f, %.2f um from its register" [$inst getName] \
+      [expr {$x1 / double([$block getDbUnitsPerMicron])}] [expr {$y1 / double([$block getDbUnitsPerMicron])}] \
       [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]]
   }
 
@@ -281,7 +288,6 @@ if {[dict size $short]} {
   # those nets did not remove them.
   source [file join [file dirname [info script]] route_check.tcl]
   set drc_report $build_dir/reports/7_2_hold_drc.rpt
-  set added_names [lmap inst $added {$inst getName}]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
       lassign [router_markers $drc_report] markers
@@ -291,19 +297,42 @@ if {[dict size $short]} {
         break
       }
       if {$attempt >= 3} {
-        error "the router left [llength $own] markers on nets routed here: [lrange $own 0 9]"
+        error "the router left [llength $own] markers on nets routed here: [lmap marker [lrange $own 0 9] {lindex $marker 0}]"
       }
-      foreach sources $own {
-        foreach source [split [string trim $sources]] {
-          if {[regexp {^net:(.*)$} $source -> name]} {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              dict set touched [$net getName] $net
+      # Rerouted alone, the nets of a marker came back with the same marker in
+      # the crowded strip by the input ports. The nets of the cells within
+      # 1 um of it are rerouted with them.
+      set units [$block getDbUnitsPerMicron]
+      set nets {}
+      foreach marker $own {
+        lassign $marker sources x0 y0 x1 y1
+        foreach source [split $sources] {
+          if {[regexp {^net:(.*)$} $source -> name] && [$block findNet $name] ne "NULL"} {
+            lappend nets [$block findNet $name]
+          }
+        }
+        foreach inst [$block getInsts] {
+          set box [$inst getBBox]
+          if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
+              || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 10} {
+              lappend nets [$iterm getNet]
             }
           }
         }
       }
+      set rerouted 0
+      foreach net $nets {
+        if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set touched [$net getName] $net
+          incr rerouted
+        }
+      }
+      puts "nets rerouted for the markers: $rerouted"
       continue
     }
     # The error names only its code; the pin stands in the stage's log.

@@ -55,8 +55,13 @@ routing or DRC violation in that database (run 13, and the release check of run 
 own check of a database read back therefore does not tell the ECO's markers from those it finds on
 any routed database of this flow. A second trial of the hold stage sorts the markers by their nets.
 Its second route attempt left 80 markers, 12 on nets that it routed and 68 on nets left alone, the
-count that the unchanged database gives, and its third attempt left the same 80. The 12 are the
-ECO's own and the stage stopped on them.
+count that the unchanged database gives, and its third attempt left the same 80. A third trial,
+which leaves a free site on each side of every new buffer and routes again the nets of the cells
+within 1 um of each marker, left 2 markers of its own: a short of net _042211_ to VDD on M3 at (8.0,
+43.45), at the same place in all three trials, and a short between net6463, the input net of the
+buffer on scan_in[10], and net5078 at (129.7, 37.2). The stage stopped on them. The first route
+attempt of every trial stopped after about 10 minutes with DRT-1231 on
+g_fine[10].bank.newer_address[3]/D, far from the new cells, as in the functional stage.
 
 Hold at the primitive bus
 -------------------------
@@ -68,7 +73,13 @@ Hold at the primitive bus
    FAIL input hold func: 1.12 ps from prim_data[5] to ingress.data[5]$_DFF_P_/D, 588 endpoints from 148 input ports, under 5.0 ps
    FAIL input hold shift: 1.12 ps from prim_data[5] to ingress.data[5]$_DFF_P_/D, 13428 endpoints from 148 input ports, under 5.0 ps
 
-This agrees with the sign-off command's +1.1 ps. The hold stage put one buffer in front of each of
+This agrees with the sign-off command's +1.1 ps. The check reads the SPEF before the constraints, as
+the sign-off command does, because the port budgets count from the register nearest the mean clock
+arrival, and that register depends on the order. Read the other way round, as the flow's own report
+does, the reference register is clocked 6.5 ps later and input hold reads 7.6 ps, which is why the
+flow's reports never showed the miss. The hold stage aims at 9 ps, the floor of 5 ps and 4 ps for
+the last buffer and net into the register, which read up to 3.7 ps slower on placement estimates
+than on extracted wires over 64 input paths (median 0.1 ps). The hold stage put one BUFx2_ASAP7_75t_R in front of each of
 41 endpoints with less than the stage's margin on the extracted wires, 40 ingress data registers and
 one scan input, with estimates of 14.5 to 23.7 ps after the buffer. These estimates were not yet
 confirmed on extracted wires.
