@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 package require json
 
 # Release 2.1 on the routed database of release 2.0. The logic difference
@@ -209,12 +210,11 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Each new register joins the nearest leaf net of the ungated tree, the nets
-# that buffers alone lead to from the clock port, if its leaf clocks fewer
-# than 20 registers, the clustering size of the clock tree stage, and its leaf
-# buffer stands within 30 um, half the span that a leaf may have. Otherwise
-# it gets a leaf buffer of its own, a copy of the nearest leaf buffer on the
-# same driving net, which the new registers after it may join.
+# Each new register joins the leaf net of its nearest register on the
+# ungated tree (the nets that buffers alone lead to from the clock port), and
+# is stitched into the scan chain in front of that register, with its scan
+# enable net: both neighbours of the new scan link then share one leaf, as the
+# flow's chain order makes them, and the clock tree gains sinks but no cells.
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -223,7 +223,7 @@ proc distance {a b} {
   lassign $b bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set leaves {}
+set leaf_registers {}
 set pending [list [[$block findBTerm clk] getNet]]
 set seen {}
 while {[llength $pending]} {
@@ -233,114 +233,67 @@ while {[llength $pending]} {
     continue
   }
   dict set seen [$net getName] 1
-  set registers 0
-  set driver ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      set driver $inst
+      continue
     } elseif {[string match BUF* [[$inst getMaster] getName]]} {
       if {[[$inst findITerm Y] getNet] ne "NULL"} {
         lappend pending [[$inst findITerm Y] getNet]
       }
-    } elseif {[is_register $inst]} {
-      incr registers
+    } elseif {[is_register $inst] && [lsearch -exact $new_flops $inst] < 0} {
+      lappend leaf_registers $inst
     }
-  }
-  if {$registers > 0 && $driver ne ""} {
-    dict set leaves [$net getName] [list $net $driver $registers]
   }
 }
-puts "leaf nets of the ungated tree: [dict size $leaves]"
-set leaf_size 20
-set leaf_reach [expr {30 * $dbu}]
-proc nearest_leaf {location with_room} {
-  global leaves leaf_size
+puts "registers on the ungated tree: [llength $leaf_registers]"
+set partners {}
+foreach flop $new_flops {
   set best ""
   set best_distance 1e18
-  dict for {name leaf} $leaves {
-    lassign $leaf net driver registers
-    if {$with_room && $registers >= $leaf_size} {
-      continue
-    }
-    set distance [distance $location [$driver getLocation]]
+  foreach register $leaf_registers {
+    set distance [distance [$flop getLocation] [$register getLocation]]
     if {$distance < $best_distance} {
-      set best $name
+      set best $register
       set best_distance $distance
     }
   }
-  return [list $best $best_distance]
-}
-proc join_leaf {flop name distance} {
-  global leaves dbu
-  lassign [dict get $leaves $name] net driver registers
-  [find_iterm $flop CLK] connect $net
-  dict set leaves $name [list $net $driver [expr {$registers + 1}]]
-  puts "[$flop getName]: clock from $name, [expr {$registers + 1}] registers,\
-    [format %.1f [expr {$distance / double($dbu)}]] um from [$driver getName]"
-}
-set new_leaves {}
-foreach flop $new_flops {
-  lassign [nearest_leaf [$flop getLocation] 1] name distance
-  if {$name eq "" || $distance > $leaf_reach} {
-    lassign [nearest_leaf [$flop getLocation] 0] model
-    lassign [dict get $leaves $model] model_net model_driver
-    set index [expr {[llength $new_leaves] + 1}]
-    set buffer [new_inst [[$model_driver getMaster] getName] [$model_driver getName]_eco$index]
-    set net [odb::dbNet_create $block ${model}_eco$index]
-    $net setSigType CLOCK
-    [find_iterm $buffer A] connect [[find_iterm $model_driver A] getNet]
-    [find_iterm $buffer Y] connect $net
-    $buffer setLocation {*}[$flop getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    lappend new_leaves $buffer
-    dict set leaves [$net getName] [list $net $buffer 0]
-    puts "leaf buffer [$buffer getName] beside [$model_driver getName],\
-      on [[[find_iterm $model_driver A] getNet] getName]"
-    set name [$net getName]
-    set distance 0
-  }
-  join_leaf $flop $name $distance
-}
-
-# A new leaf buffer stands at the centre of its registers.
-foreach buffer $new_leaves {
-  set sum_x 0
-  set sum_y 0
+  set leaf [[find_iterm $best CLK] getNet]
+  [find_iterm $flop CLK] connect $leaf
+  dict set partners $flop $best
   set count 0
-  foreach iterm [[[find_iterm $buffer Y] getNet] getITerms] {
+  foreach iterm [$leaf getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
       incr count
     }
   }
-  set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  $buffer setLocation {*}$centre
-  dict set position [$buffer getName] $centre
-  puts "leaf buffer [$buffer getName]: $count registers"
+  puts "[$flop getName]: clock from [$leaf getName] ($count sinks now), beside [$best getName],\
+    [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 
 # Fill makes way for the new cells and is placed again after routing. The
 # start cells are locked, so that only the new ones move to legal sites.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+proc legalize_new_cells {} {
+  global statuses locations
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name]} {
-    $inst setPlacementStatus [dict get $statuses $name]
-    if {[$inst getLocation] ne [dict get $locations $name]} {
-      error "start cell $name moved"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+      $inst setPlacementStatus [dict get $statuses $name]
+      if {[$inst getLocation] ne [dict get $locations $name]} {
+        error "start cell $name moved"
+      }
     }
   }
 }
+set start_fill [eco_take_fill $fill_cells]
+legalize_new_cells
 set moved 0.0
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
@@ -349,233 +302,123 @@ foreach inst $new_insts {
 }
 puts "new cells legalized, at most [format %.1f $moved] um from their pins' centre"
 
-# The chains as stitched, each traced from its scan input. The new
-# registers go to the chains that keep every chain within one flop of the
-# others, each nearest its closest flop, and stand in front of that flop.
-source [file join [file dirname [info script]] scan_order.tcl]
-set chains 16
-set chain_flops {}
-set total [llength $new_flops]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set flops {}
-  set iterm [next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-  while {$iterm ne ""} {
-    lappend flops [$iterm getInst]
-    set iterm [next_scan_input [[[$iterm getInst] findITerm QN] getNet]]
-  }
-  lappend chain_flops $flops
-  incr total [llength $flops]
-}
-set longest [expr {($total + $chains - 1) / $chains}]
-set pairs {}
+# Scan: each new register stands in the chain in front of the register whose
+# leaf it joined. Chain lengths then differ by the new registers that each
+# chain took; the ECO's scan check allows that spread and no more.
 foreach flop $new_flops {
-  lassign [$flop getLocation] x y
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set nearest ""
-    set nearest_distance 1e18
-    foreach other [lindex $chain_flops $chain] {
-      lassign [$other getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $other
-        set nearest_distance $distance
-      }
-    }
-    lappend pairs [list $nearest_distance $flop $chain $nearest]
-  }
-}
-set room {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  dict set room $chain [expr {$longest - [llength [lindex $chain_flops $chain]]}]
-}
-# Every SE net carries scan_en, and one that a new register joins is routed
-# again whole. A new register takes the SE net of an earlier one if a pin of
-# it lies within 20 um, and that of the flop behind it otherwise.
-set enable_nets {}
-set enable_reach [expr {20 * $dbu}]
-proc scan_enable {flop next} {
-  global enable_nets enable_reach
-  foreach net $enable_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $flop && [distance [$flop getLocation] [[$iterm getInst] getLocation]] <= $enable_reach} {
-        return $net
-      }
-    }
-  }
-  set net [[find_iterm $next SE] getNet]
-  lappend enable_nets $net
-  return $net
-}
-set stitched {}
-foreach pair [lsort -real -index 0 $pairs] {
-  lassign $pair distance flop chain next
-  if {[dict exists $stitched $flop] || [dict get $room $chain] <= 0} {
-    continue
-  }
+  set next [dict get $partners $flop]
   set scan_input [find_iterm $next SI]
   set link [$scan_input getNet]
+  if {$link eq "NULL"} {
+    error "[$next getName] has no scan input net"
+  }
   $scan_input disconnect
   [find_iterm $flop SI] connect $link
   $scan_input connect [[find_iterm $flop QN] getNet]
-  [find_iterm $flop SE] connect [scan_enable $flop $next]
-  dict set stitched $flop $chain
-  dict incr room $chain -1
-  puts "[$flop getName]: chain $chain, in front of [$next getName],\
-    [format %.1f [expr {$distance / double($dbu)}]] um away, enable from [[[find_iterm $flop SE] getNet] getName]"
+  [find_iterm $flop SE] connect [[find_iterm $next SE] getNet]
+  puts "[$flop getName]: scan in front of [$next getName], from [$link getName],\
+    enable from [[[find_iterm $flop SE] getNet] getName]"
 }
-if {[dict size $stitched] != [llength $new_flops]} {
-  error "only [dict size $stitched] of [llength $new_flops] new registers found a chain"
-}
+source [file join [file dirname [info script]] scan_order.tcl]
+set chains 16
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set before [llength [lindex $chain_flops $chain]]
-  puts "chain $chain: $before flops, now [expr {$longest - [dict get $room $chain]}]"
+  set count 0
+  set iterm [next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$iterm ne ""} {
+    incr count
+    set iterm [next_scan_input [[[$iterm getInst] findITerm QN] getNet]]
+  }
+  puts "chain $chain: $count flops"
 }
 
-# nets to route: new ones, those whose pins changed, and those of the cells
-# within a row and 1 um of a new cell, whose pin access a new cell can take
+# Slew and capacitance are repaired on the new logic and on the start nets
+# whose pins changed, such as the longer scan links. Every other net of the
+# start is dont_touch, and so is every start cell off the changed nets, since
+# the repair cannot buffer in front of a dont_touch pin. The copied cells keep
+# the small sizes of synthesis: without this repair an INVx1 drove two
+# record-buffer macros' write_data[30] at 418 ps of slew against 320 ps. No
+# start cell may change its master here, which the check below holds to.
+set kept {}
+set open_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} {
+    dict set kept $net [$net isDoNotTouch]
+    $net setDoNotTouch true
+  } else {
+    dict set open_nets $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $statuses [$inst getName]]} {
+    continue
+  }
+  set on_open_net 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $open_nets [[$iterm getNet] getName]]
+        && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      set on_open_net 1
+    }
+  }
+  if {!$on_open_net} {
+    dict set kept $inst [$inst isDoNotTouch]
+    $inst setDoNotTouch true
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+dict for {object state} $kept {
+  $object setDoNotTouch $state
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    error "repair changed start cell $name to [[$inst getMaster] getName]"
+  }
+}
+legalize_new_cells
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $statuses [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+puts "new cells after repair: [llength $new_insts]"
+
+# Nets to route: the new ones and those whose pins changed (sinks that left
+# a tie net, scan links, scan enables and clock leaves). Their wires go, and
+# every other net keeps its wiring (flow/eco_route.tcl).
 set touched {}
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+  if {[$net getSigType] ni {POWER GROUND}
+      && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
     dict set touched $name $net
-  }
-}
-set row_height [expr {round(0.27 * $dbu)}]
-set reach [expr {round(1.0 * $dbu)}]
-set rows {}
-foreach inst [$block getInsts] {
-  dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
-}
-set neighbours 0
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    if {![dict exists $rows $near_row]} {
-      continue
-    }
-    foreach other [dict get $rows $near_row] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
-            && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
   }
 }
 set destroyed 0
 dict for {name net} $touched {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "nets touched: [dict size $touched], $neighbours of them beside new cells, wires removed: $destroyed"
+puts "nets touched: [dict size $touched], wires removed: $destroyed"
 global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router's report holds markers of the start's wiring too: a detailed
-# route of the unchanged start leaves 68 of them, on nets that this stage
-# never touches. Markers count as the stage's when they name a touched net or
-# a new cell. Those are routed once more on their nets while their count
-# falls. Should the router find a pin without access, the wires of that pin's
-# cell are removed and it runs again. The stage writes its database even with
-# markers of its own left, so that they can be looked at, and fails at its end.
-proc own_markers {report touched new_names} {
-  if {![file exists $report]} {
-    error "router report $report not found"
-  }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set total [regexp -all {violation type:} $text]
-  set own 0
-  set nets {}
-  set block [ord::get_db_block]
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    set mine 0
-    foreach source $sources {
-      regexp {^(net|inst):(.*)$} $source -> kind name
-      if {($kind eq "net" && [dict exists $touched $name]) || ($kind eq "inst" && [dict exists $new_names $name])} {
-        set mine 1
-      }
-    }
-    if {!$mine} {
-      continue
-    }
-    incr own
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets $name $net
-        }
-      }
-    }
-  }
-  return [list $total $own [dict values $nets]]
-}
-set new_names {}
-foreach inst $new_insts {
-  dict set new_names [$inst getName] 1
-}
-set drc_report $build_dir/reports/7_1_function_drc.rpt
-set markers -1
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    set previous $markers
-    lassign [own_markers $drc_report $touched $new_names] total markers marker_nets
-    puts "router markers after attempt $attempt: $total, $markers of them on touched nets or new cells"
-    if {$markers == 0 || $attempt >= 3 || ($previous >= 0 && $markers >= $previous)} {
-      break
-    }
-    foreach net $marker_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] $net
-    }
-    continue
-  }
-  # The error names only its code; the pin stands in the stage's log.
-  set log $build_dir/logs/7_1_function.log
-  set text ""
-  if {[file exists $log]} {
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-  }
-  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-  if {$attempt >= 3 || ![llength $found]} {
-    error $message
-  }
-  set inst_name [lindex $found end-1]
-  puts "detailed route attempt $attempt stopped: $message"
-  set inst [$block findInst $inst_name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
-    }
-  }
-}
+lassign [eco_detailed_route $touched 7_1_function $build_dir/logs/7_1_function.log] left touched
+puts "nets routed by the stage: [dict size $touched]"
+set markers [llength $left]
 
-filler_placement $fill_cells
+eco_put_fill $start_fill $fill_cells ECO_FUNCTION_FILL_ $new_insts
 check_placement -verbose
 global_connect
 set open_supplies 0
@@ -614,5 +457,5 @@ report_checks -path_delay max -to $new_pins -digits 1
 report_checks -path_delay min -to $new_pins -digits 1
 
 if {$markers > 0} {
-  error "the router left $markers markers on touched nets or new cells, listed in $drc_report"
+  error "the router left $markers markers: $left (build/eco/reports/7_1_function_drc.rpt)"
 }

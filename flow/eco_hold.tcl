@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set fill_cells {}
 foreach vt {R L SL} {
@@ -126,44 +127,12 @@ proc input_slack {pin} {
   return [expr {[[lindex $path_ends 0] slack] * 1e12}]
 }
 
-# Markers of the router's report that name a net routed here or a new cell,
-# each with its box in um.
-# The report writes names as the database holds them, backslashes included,
-# so its lines are split on spaces rather than read as lists.
-proc own_markers {report touched added_names} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set own {}
-  set other 0
-  foreach marker [regexp -all -inline -indices {violation type:} $text] {
-    set start [lindex $marker 0]
-    set sources ""
-    regexp -start $start -line {srcs:\s*(.*)$} $text -> sources
-    regexp -start $start {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text -> x0 y0 x1 y1
-    set mine 0
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $touched $name]} {
-        set mine 1
-      } elseif {[regexp {^inst:(.*)$} $source -> name] && $name in $added_names} {
-        set mine 1
-      }
-    }
-    if {$mine} {
-      lappend own [list [string trim $sources] $x0 $y0 $x1 $y1]
-    } else {
-      incr other
-    }
-  }
-  return [list $own $other]
-}
-
 if {[dict size $short]} {
   # The new nets are estimated from placement and the rest keep their
   # extracted wires. Each register that falls short gets a buffer beside it,
   # and another while its gain in func, added to its worst slack over both
   # modes, stays under the target.
-  remove_fillers
+  set start_fill [eco_take_fill $fill_cells]
   estimate_parasitics -placement
   read_spef -corner fast $start.spef
   set_global_routing_layer_adjustment M2-M7 0.25
@@ -223,12 +192,8 @@ if {[dict size $short]} {
       [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]]
   }
 
-  # A new cell can take the access points of its neighbours' pins, and the
-  # router then stops on a pin that no touched net reaches (DRT-1231). The nets
-  # of cells within a row and 1 um of each new buffer are routed again too,
-  # except clock nets, which keep their wires, and nets of more than 10 pins.
-  # Scan enable nets of 50 loads, rerouted whole beside the input ports, left
-  # shorts that three routes could not mend.
+  # The new buffers' nets are routed; every other net keeps its wiring
+  # (flow/eco_route.tcl).
   set touched {}
   foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -238,130 +203,25 @@ if {[dict size $short]} {
       }
     }
   }
-  set row_height [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
-  }
-  set neighbours 0
-  foreach inst $added {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      if {![dict exists $rows $near_row]} {
-        continue
-      }
-      foreach other [dict get $rows $near_row] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
-              && [llength [$net getITerms]] <= 10 && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-  set destroyed 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
     }
   }
-  puts "nets touched: [dict size $touched], of them neighbours: $neighbours, wires removed: $destroyed"
+  puts "nets touched: [dict size $touched]"
   global_route -end_incremental
-  set_routing_layers -signal M2-M7 -clock M4-M7
-
-  # Should the router find a pin without access, the wires of that pin's cell
-  # are removed and it runs again; on release 2.0 it stopped so on a register
-  # far from the new buffers. Markers on the nets routed here are routed once
-  # more from scratch. Markers between nets that this stage left alone stay.
-  # On release 2.0 the router reads 68 of them, spacing of clock nets to the M2
-  # rails and their neighbours, on the unchanged database too, and rerouting
-  # those nets did not remove them.
-  source [file join [file dirname [info script]] route_check.tcl]
-  set drc_report $build_dir/reports/7_2_hold_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-      lassign [router_markers $drc_report] markers
-      lassign [own_markers $drc_report $touched $added_names] own other
-      puts "router markers after attempt $attempt: $markers, [llength $own] on nets routed here, $other on nets left alone"
-      if {![llength $own]} {
-        break
-      }
-      if {$attempt >= 3} {
-        error "the router left [llength $own] markers on nets routed here: [lmap marker [lrange $own 0 9] {lindex $marker 0}]"
-      }
-      # Rerouted alone, the nets of a marker came back with the same marker in
-      # the crowded strip by the input ports. The nets of the cells within
-      # 1 um of it are rerouted with them.
-      set units [$block getDbUnitsPerMicron]
-      set nets {}
-      foreach marker $own {
-        lassign $marker sources x0 y0 x1 y1
-        foreach source [split $sources] {
-          if {[regexp {^net:(.*)$} $source -> name] && [$block findNet $name] ne "NULL"} {
-            lappend nets [$block findNet $name]
-          }
-        }
-        foreach inst [$block getInsts] {
-          set box [$inst getBBox]
-          if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
-              || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 10} {
-              lappend nets [$iterm getNet]
-            }
-          }
-        }
-      }
-      set rerouted 0
-      foreach net $nets {
-        if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          dict set touched [$net getName] $net
-          incr rerouted
-        }
-      }
-      puts "nets rerouted for the markers: $rerouted"
-      continue
-    }
-    # The error names only its code; the pin stands in the stage's log.
-    set log $build_dir/logs/7_2_hold.log
-    set text ""
-    if {[file exists $log]} {
-      set channel [open $log]
-      set text [read $channel]
-      close $channel
-    }
-    set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-    if {$attempt >= 3 || ![llength $found]} {
-      error $message
-    }
-    puts "detailed route attempt $attempt stopped: $message"
-    set inst [$block findInst [lindex $found end-1]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set touched [$net getName] $net
-      }
-    }
+  lassign [eco_detailed_route $touched 7_2_hold $build_dir/logs/7_2_hold.log] left touched
+  puts "nets routed by the stage: [dict size $touched]"
+  if {[llength $left]} {
+    error "the router left [llength $left] markers: $left (build/eco/reports/7_2_hold_drc.rpt)"
   }
 }
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
-filler_placement $fill_cells
+if {[info exists start_fill]} {
+  eco_put_fill $start_fill $fill_cells ECO_HOLD_FILL_ $added
+}
 check_placement -verbose
 global_connect
 

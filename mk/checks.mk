@@ -60,9 +60,9 @@ scan-shift-fails: $(CHECKS_CELLS)
 	@grep -E "^FAIL|^(verilator|icarus).*(FAIL|pass)" $(SCAN_DIR)/scan_break.log
 	@! grep -q "could not run" $(SCAN_DIR)/scan_break.log
 	@grep -q "^FAIL chain 3 ends after flop 400" $(SCAN_DIR)/scan_break.log
-	@grep -E "^FAIL chain 4 has [0-9]+ flops, not [0-9]+ or [0-9]+$$" $(SCAN_DIR)/scan_break.log \
-	  | awk '{ if ($$5 != $$10 + 1) exit 1; found = 1 } END { exit !found }' \
-	  || { echo "chain 4 was not reported one flop over the longest chain"; exit 1; }
+	@grep -E "^FAIL chains of [0-9]+ to [0-9]+ flops differ by more than 1$$" $(SCAN_DIR)/scan_break.log \
+	  | awk '{ if ($$6 - $$4 != 2) exit 1; found = 1 } END { exit !found }' \
+	  || { echo "chains 4 and 5 were not reported two flops apart"; exit 1; }
 	@for run in "verilator, random start 1" "verilator, random start 2" "icarus, unknown start"; do \
 		grep -q "^$$run: chain  3: .*FAIL" $(SCAN_DIR)/scan_break.log && \
 		grep -q "^$$run: chain  9: .*FAIL" $(SCAN_DIR)/scan_break.log && \

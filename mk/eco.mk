@@ -1,3 +1,6 @@
+# release 2.0's build folder, which mk/flow.mk also names; the ECO rules below read it
+# when make parses them
+FLOW_DIR ?= build/hbin
 ECO_DIR ?= build/eco
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(shell jq -r '.files[]' design.json))
@@ -35,7 +38,7 @@ ECO_STAGE = $(ECO_DIR)/7_2_hold
 .PHONY: eco-function eco-hold eco-release handoff-eco handoff-check-eco check-eco input-hold input-hold-fails
 
 $(ECO_DIR)/7_1_function.inputs: $(ECO_START).odb $(ECO_START).spef $(ECO_START).v $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v \
-		scripts/eco_difference.py flow/eco_function.tcl flow/platform.tcl $(FLOW_CORNERS) flow/route_check.tcl FORCE
+		scripts/eco_difference.py flow/eco_function.tcl flow/eco_route.tcl flow/scan_order.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_DIR)/7_1_function.odb: $(ECO_DIR)/7_1_function.inputs
@@ -50,8 +53,7 @@ $(ECO_DIR)/7_1_function.odb: $(ECO_DIR)/7_1_function.inputs
 		|| { tail -40 $(ECO_DIR)/logs/7_1_function.log; exit 1; }
 	@cat $(ECO_DIR)/logs/7_1_function.time
 
-$(ECO_DIR)/7_2_hold.inputs: $(ECO_DIR)/7_1_function.odb flow/eco_hold.tcl flow/platform.tcl $(FLOW_CORNERS) \
-		flow/route_check.tcl FORCE
+$(ECO_DIR)/7_2_hold.inputs: $(ECO_DIR)/7_1_function.odb flow/eco_hold.tcl flow/eco_route.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_DIR)/7_2_hold.odb: $(ECO_DIR)/7_2_hold.inputs
@@ -125,10 +127,12 @@ input-hold-fails: $(ECO_START).odb $(ECO_START).spef
 	@! grep -qi "could not" $(ECO_DIR)/logs/input_hold_start.log
 	@echo "the input hold check fails on release 2.0's database as it should"
 
-# the project's own checks on release 2.1's routed database
+# the project's own checks on release 2.1's routed database. Each new
+# register stands in the scan chain in front of its nearest register, so the
+# chains may differ by one flop and the ten new registers (SCAN_SPREAD).
 check-eco: $(ECO_STAGE).odb $(ECO_STAGE).v $(ECO_STAGE).spef
 	@status=0; \
-	bash scripts/own_checks.sh $(ECO_STAGE) || status=1; \
+	SCAN_SPREAD=11 bash scripts/own_checks.sh $(ECO_STAGE) || status=1; \
 	$(MAKE) --no-print-directory input-hold || status=1; \
 	exit $$status
 

@@ -377,7 +377,13 @@ if {[catch {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     puts "chains of $shortest to $longest flops"
-    if {$longest - $shortest > 1} {
+    # An ECO that stitches new flops into their nearest chains sets
+    # SCAN_SPREAD, the most by which the longest chain may exceed the shortest.
+    set spread 1
+    if {[info exists ::env(SCAN_SPREAD)]} {
+      set spread $::env(SCAN_SPREAD)
+    }
+    if {$longest - $shortest > $spread} {
       miss "chains differ by [expr {$longest - $shortest}] flops"
     }
   } else {
@@ -416,7 +422,7 @@ if {[catch {
   if {$unenabled} {
     miss "$unenabled scan flops have SE from elsewhere than scan_en"
   }
-  if {[llength $lengths] == 16 && !$unchained && !$unenabled && $longest - $shortest <= 1} {
+  if {[llength $lengths] == 16 && !$unchained && !$unenabled && $longest - $shortest <= $spread} {
     pass "16 chains, balanced, every scan flop on one, SE from scan_en"
   }
 } message]} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -139,15 +140,19 @@ def main():
         print("FAIL no scan flops in the netlist")
         return 1
 
-    # Balanced chains hold the floor or the ceiling of the mean.
-    shortest = len(flops) // options.chains
-    longest = -(-len(flops) // options.chains)
+    # Balanced chains differ by one flop at most. An ECO that stitches new
+    # flops into their nearest chains sets SCAN_SPREAD, the most by which the
+    # longest chain may exceed the shortest.
+    spread = int(os.environ.get("SCAN_SPREAD", "1"))
 
     failures = []
     chained = {}
+    orders = []
     plusargs = []
     for chain in range(options.chains):
         order, inversions, broken = trace_chain(chain, instances, sinks)
+        if not broken:
+            orders.append(order)
         for name in order:
             if name in chained:
                 failures.append(f"chain {chain} shares {name} with chain {chained[name]}")
@@ -159,10 +164,12 @@ def main():
             continue
         polarity = "inverting" if inversions % 2 else "true"
         print(f"chain {chain:2d}: {len(order)} flops, {polarity}, {order[0]} to {order[-1]}")
-        if not shortest <= len(order) <= longest:
-            failures.append(f"chain {chain} has {len(order)} flops, not {shortest} or {longest}")
         plusargs.append(f"+length{chain}={len(order)}")
         plusargs.append(f"+invert{chain}={inversions % 2}")
+
+    lengths = [len(order) for order in orders]
+    if lengths and max(lengths) - min(lengths) > spread:
+        failures.append(f"chains of {min(lengths)} to {max(lengths)} flops differ by more than {spread}")
 
     outside = flops - set(chained)
     if outside:
@@ -175,7 +182,7 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"trace: pass, {options.chains} chains of {shortest} to {longest} flops, {len(chained)} flops")
+    print(f"trace: pass, {options.chains} chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} flops")
     return 0
 
 

@@ -1,0 +1,435 @@
+# Detailed routing of an ECO stage's nets alone, on a routed database.
+#
+# The router routes every net that is not special, and repairs around each of
+# its markers wherever they lie. On release 2.0's database it reports 68
+# markers that sign-off does not find (clock wires against the M2 rails), and
+# its repair of those moved wires all over the block and ran for over an hour.
+# For the router's run, every routed signal net outside the stage's list is
+# therefore held: it is made special, with its shapes as special wires, which
+# the router reads as fixed. After the run the special wires go and the flag
+# is cleared, each held net's wiring is compared with what it was, and a held
+# net whose wiring changed stops the stage.
+
+# the shapes of a net's wiring, each as a list: layer or via name, box or origin
+proc eco_wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      if {[llength $shapes] > 100000} {
+        error "wire of [[$wire getNet] getName] does not end"
+      }
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set kind tech
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+          set kind block
+        }
+        lappend shapes [list via $kind $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# a shape list in names only, for comparing before and after
+proc eco_wire_print {shapes} {
+  set printed {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - kind via x y
+      lappend printed [list [$via getName] $x $y]
+    } else {
+      lassign $shape - layer x0 y0 x1 y1
+      lappend printed [list [$layer getName] $x0 $y0 $x1 $y1]
+    }
+  }
+  return [lsort $printed]
+}
+
+# Hold every routed signal net of the block outside the dict $touched.
+# Returns a dict of held net name to its printed wiring and its guides.
+proc eco_hold_nets {touched} {
+  set block [ord::get_db_block]
+  set held {}
+  set odd 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set shapes [eco_wire_shapes $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $shape - layer x0 y0 x1 y1
+        # The router reads a special wire's width from its shorter side, which
+        # must be even so that the centre line falls on the grid.
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        if {$dx % 2 && $dy % 2} {
+          incr odd
+        }
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      }
+    }
+    # The router checks a special net's guides against its pins and stops on
+    # them (DRT-0218), so they are set aside and put back after the run.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    # The router's writer removes the wiring of every net, special or not, and
+    # writes back only what it routed; the held wiring waits detached.
+    [$net getWire] detach
+    $net setSpecial
+    dict set held $name [list [eco_wire_print $shapes] $guides $wire]
+  }
+  if {$odd} {
+    error "$odd wire shapes have odd sides both ways and cannot be held as special wires"
+  }
+  puts "nets held for the route: [dict size $held]"
+  return $held
+}
+
+# Put back the guides that eco_hold_nets set aside.
+proc eco_put_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $term
+  }
+}
+
+# Release one held net: its wiring goes, and its guides become the boxes of
+# that wiring, 1 um wider each way, with a via guide at each via. The guides
+# that release 2.0 left in the database do not reach the pins of some nets
+# (DRT-0218), and neither a new incremental nor a new full global route
+# rewrote them, since they route only nets whose pins changed.
+proc eco_release_net {net kept} {
+  lassign $kept printed guides wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $net clearGuides
+  # a detached wire loses its pins in the path reader (ODB-0062)
+  $wire attach $net
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach shape [eco_wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - kind via x y
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      set box [odb::new_Rect [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+      set pairs [list $bottom $top $bottom $bottom $top $top]
+    } else {
+      lassign $shape - layer x0 y0 x1 y1
+      set box [odb::new_Rect [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      set pairs [list $layer $layer]
+    }
+    foreach {layer via_layer} $pairs {
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm [expr {[$layer getRoutingLevel] == 1}]
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+
+# Undo the hold, and fail if a held net's wiring differs from its start.
+proc eco_restore_nets {held} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name kept} $held {
+    lassign $kept printed guides wire
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    eco_put_guides $net $guides
+    if {[$net getWire] ne "NULL"} {
+      lappend changed $name
+      continue
+    }
+    $wire attach $net
+    if {[$net getWire] eq "NULL" || [eco_wire_print [eco_wire_shapes [$net getWire]]] ne $printed} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    error "the wiring of [llength $changed] held nets changed, such as [lrange $changed 0 4]"
+  }
+  puts "held nets restored: [dict size $held], wiring unchanged"
+}
+
+# The signal nets of the cells within a row and $reach_um of each cell in
+# $insts, of at most $max_pins pins, clock nets aside: a new cell can take
+# the access points of its neighbours' pins, and the router then stops on a
+# pin that no net in its list reaches (DRT-1231).
+proc eco_neighbour_nets {insts reach_um max_pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(0.27 * $dbu)}]
+  set reach [expr {round($reach_um * $dbu)}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
+  }
+  set nets {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $rows $near_row]} {
+        continue
+      }
+      foreach other [dict get $rows $near_row] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+              && [llength [$net getITerms]] <= $max_pins} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Markers of the router's report, each as a list of its source names and its
+# box in um. The report writes names as the database holds them, backslashes
+# included, so its lines are split on spaces rather than read as lists.
+proc eco_markers {report} {
+  if {![file exists $report]} {
+    error "router report $report not found"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach marker [regexp -all -inline -indices {violation type:} $text] {
+    set start [lindex $marker 0]
+    if {![regexp -start $start -line {srcs:\s*(.*)$} $text -> sources]
+        || ![regexp -start $start {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text \
+          -> x0 y0 x1 y1]} {
+      error "unread marker at character $start of $report"
+    }
+    set names {}
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^(net|inst|obs|pin):(.*)$} $source -> kind name]} {
+        error "unread marker source '$source' in $report"
+      }
+      lappend names [list $kind $name]
+    }
+    lappend markers [list $names $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+
+# Route the nets of the dict $touched (name to net), whose wires the stage has
+# removed, with every other routed net held. A marker releases the held signal
+# nets that it names, which are routed again in the next attempt; a marker
+# that comes back in the same place releases the nets of the cells within
+# 1 um of it as well. A pin without access point (DRT-1231) releases the nets
+# of its cell. Each attempt stops after 10 of the router's iterations, since
+# on this database a marker against a held wire stayed through all 64. At most
+# four attempts. Returns the markers left and the final dict of touched nets.
+proc eco_detailed_route {touched stage log} {
+  global build_dir
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set report $build_dir/reports/${stage}_drc.rpt
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set left {}
+  set seen_boxes {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    # Access points that an earlier route stored point the router's writer
+    # at pins of held nets that it no longer computes (DRT-0300), so they are
+    # removed and found again.
+    foreach access_point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
+    }
+    set held [eco_hold_nets $touched]
+    set started [clock seconds]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
+    set released {}
+    if {$failed} {
+      # The error names only its code; the pin stands in the stage's log.
+      set text ""
+      if {[file exists $log]} {
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+      }
+      set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+      if {![llength $found]} {
+        eco_restore_nets $held
+        error "detailed route attempt $attempt: $message"
+      }
+      set inst [$block findInst [lindex $found end-1]]
+      puts "detailed route attempt $attempt stopped after [expr {[clock seconds] - $started}] s: $message,\
+        on [lindex $found end-1]/[lindex $found end]"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set released [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+      set left [list "no access point on [lindex $found end-1]/[lindex $found end]"]
+    } else {
+      set left [eco_markers $report]
+      puts "router markers after attempt $attempt ([expr {[clock seconds] - $started}] s): [llength $left]"
+      if {![llength $left]} {
+        eco_restore_nets $held
+        return [list {} $touched]
+      }
+      foreach marker $left {
+        lassign $marker names x0 y0 x1 y1
+        puts "  marker: $names at ($x0, $y0) - ($x1, $y1)"
+        foreach source $names {
+          lassign $source kind name
+          if {$kind eq "net" && [$block findNet $name] ne "NULL"} {
+            dict set released $name [$block findNet $name]
+          }
+        }
+        set again 0
+        foreach box $seen_boxes {
+          lassign $box sx0 sy0 sx1 sy1
+          if {$sx0 <= $x1 + 1 && $sx1 >= $x0 - 1 && $sy0 <= $y1 + 1 && $sy1 >= $y0 - 1} {
+            set again 1
+          }
+        }
+        lappend seen_boxes [list $x0 $y0 $x1 $y1]
+        if {!$again} {
+          continue
+        }
+        foreach inst [$block getInsts] {
+          set box [$inst getBBox]
+          if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
+              || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 20} {
+              dict set released [[$iterm getNet] getName] [$iterm getNet]
+            }
+          }
+        }
+      }
+    }
+    set count 0
+    set fresh {}
+    dict for {name net} $released {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[dict exists $held $name]} {
+        eco_release_net $net [dict get $held $name]
+        dict unset held $name
+        lappend fresh $net
+        incr count
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched $name $net
+    }
+    eco_restore_nets $held
+    puts "nets released for the next attempt: $count, touched now: [dict size $touched]"
+  }
+  return [list $left $touched]
+}
+
+# Fill. The stage removes every fill cell so that new cells find free sites,
+# and afterwards puts back each fill cell of its start that no new cell
+# overlaps or abuts, under its own name and in its own place (the start's fill
+# lay in the gaps between the start's cells, so only new cells can take its
+# sites). The gaps left beside the new cells get new fill, named with the
+# stage's prefix and of the implant that filler_placement picks for their
+# neighbours, so the frozen check's placement item sees only the fill cells
+# that gave way.
+proc eco_take_fill {fill_masters} {
+  set block [ord::get_db_block]
+  set fill {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+      lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  puts "fill cells taken out: [llength $fill]"
+  return $fill
+}
+
+proc eco_put_fill {fill fill_masters prefix new_insts} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(0.27 * $dbu)}]
+  set rows {}
+  foreach inst $new_insts {
+    set box [$inst getBBox]
+    for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
+      dict lappend rows $row [list [expr {[$box xMin] - 1}] [expr {[$box xMax] + 1}]]
+    }
+  }
+  set masters {}
+  foreach name $fill_masters {
+    dict set masters $name [$db findMaster $name]
+  }
+  set kept 0
+  set gave_way 0
+  foreach entry $fill {
+    lassign $entry name master_name x y orient
+    set master [dict get $masters $master_name]
+    set row [expr {$y / $row_height}]
+    if {[dict exists $rows $row]} {
+      set x1 [expr {$x + [$master getWidth]}]
+      set free 1
+      foreach span [dict get $rows $row] {
+        lassign $span left right
+        if {$left < $x1 && $right > $x} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        incr gave_way
+        continue
+      }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr kept
+  }
+  filler_placement -prefix $prefix $fill_masters
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "fill cells put back: $kept, gave way to new cells: $gave_way, new fill cells: $added"
+}
