@@ -414,48 +414,10 @@ dict for {name net} $touched {
 puts "nets touched: [dict size $touched], wires removed: $destroyed"
 global_route -end_incremental
 
-lassign [eco_detailed_route $touched 7_1_function $build_dir/logs/7_1_function.log] left touched
-puts "nets routed by the stage: [dict size $touched]"
-set markers [llength $left]
-
-eco_put_fill $start_fill $fill_cells ECO_FUNCTION_FILL_ $new_insts
-check_placement -verbose
-global_connect
-set open_supplies 0
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
-if {$open_supplies} {
-  error "$open_supplies supply pins of new cells are left open"
-}
-
-write_db $build_dir/7_1_function.odb
-write_def $build_dir/7_1_function.def
-write_verilog -remove_cells $netlist_skip $build_dir/7_1_function.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_1_function.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/7_1_function.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-# paths through the new logic
-set new_pins {}
-foreach flop $new_flops {
-  lappend new_pins [sta::find_pin [$flop getName]/D]
-}
-report_checks -path_delay max -to $new_pins -digits 1
-report_checks -path_delay min -to $new_pins -digits 1
-
-if {$markers > 0} {
-  error "the router left $markers markers: $left (build/eco/reports/7_1_function_drc.rpt)"
-}
+# The route attempts and the rest of the stage (fill, the database, the
+# extracted wires and the reports) each run in a session of their own:
+# flow/eco_route_attempt.tcl and flow/eco_function_finish.tcl.
+eco_route_stage $touched 7_1_function [dict create \
+  start_fill $start_fill \
+  new_names [lmap inst $new_insts {$inst getName}] \
+  new_flop_names [lmap inst $new_flops {$inst getName}]] eco_function_finish.tcl

@@ -94,6 +94,60 @@ proc timing_pass {mode corner design} {
   return $lines
 }
 
+# The stage's last session (eco_finish_stage in flow/eco_route.tcl), on the
+# routed database: fill, the database, netlist and DEF, the extracted wires,
+# and setup at the slow corner and hold at the fast one, a session each. The
+# database and the DEF are written before extraction, which drops the
+# router's patches.
+if {[info exists ::env(ECO_FINISH_DB)]} {
+  read_db $::env(ECO_FINISH_DB)
+  source $::env(ECO_FINISH_VARS)
+  set block [ord::get_db_block]
+  puts "nets routed by the stage: [llength $touched_names]"
+  if {[info exists start_fill]} {
+    set added {}
+    foreach name $added_names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "new buffer $name is not in the routed database"
+      }
+      lappend added $inst
+    }
+    eco_put_fill $start_fill $fill_cells ECO_HOLD_FILL_ $added
+  }
+  check_placement -verbose
+  global_connect
+
+  write_db $build_dir/7_2_hold.odb
+  write_def $build_dir/7_2_hold.def
+  write_verilog -remove_cells $netlist_skip $build_dir/7_2_hold.v
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/7_2_hold.spef
+
+  set misses {}
+  if {[llength $left]} {
+    lappend misses "the router left [llength $left] markers: $left (build/eco/reports/7_2_hold_drc.rpt)"
+  }
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      foreach line [timing_pass $mode $corner $build_dir/7_2_hold] {
+        if {[regexp {^pass \S+ slow: setup (\S+) ps} $line -> setup] && $setup < 0} {
+          lappend misses "setup $setup ps in $mode"
+        }
+        if {[regexp {^input worst (\S+) (\S+) (\S+)} $line -> slack pin port] && $slack < $hold_floor} {
+          lappend misses "input hold $slack ps in $mode from $port to $pin"
+        }
+      }
+    }
+  }
+  if {[llength $misses]} {
+    error "misses after the repair: [join $misses {, }]"
+  }
+  exit
+}
+
 # start database and SPEF
 set start $build_dir/7_1_function
 if {[info exists ::env(ECO_HOLD_START)]} {
@@ -210,43 +264,12 @@ if {[dict size $short]} {
   }
   puts "nets touched: [dict size $touched]"
   global_route -end_incremental
-  lassign [eco_detailed_route $touched 7_2_hold $build_dir/logs/7_2_hold.log] left touched
-  puts "nets routed by the stage: [dict size $touched]"
-  if {[llength $left]} {
-    error "the router left [llength $left] markers: $left (build/eco/reports/7_2_hold_drc.rpt)"
-  }
+  # The route attempts and the stage's end run in sessions of their own
+  # (flow/eco_route.tcl); the end is this script's own part above.
+  eco_route_stage $touched 7_2_hold [dict create start_fill $start_fill added_names $added_names] eco_hold.tcl
+} else {
+  file mkdir $build_dir/7_2_hold_route
+  write_db $build_dir/7_2_hold_route/unchanged.odb
+  eco_finish_stage 7_2_hold $build_dir/7_2_hold_route/unchanged.odb [dict create left {} touched_names {}] eco_hold.tcl
 }
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
-if {[info exists start_fill]} {
-  eco_put_fill $start_fill $fill_cells ECO_HOLD_FILL_ $added
-}
-check_placement -verbose
-global_connect
-
-write_db $build_dir/7_2_hold.odb
-write_def $build_dir/7_2_hold.def
-write_verilog -remove_cells $netlist_skip $build_dir/7_2_hold.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_2_hold.spef
-
-# setup at the slow corner and hold at the fast one, a session each
-set misses {}
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    foreach line [timing_pass $mode $corner $build_dir/7_2_hold] {
-      if {[regexp {^pass \S+ slow: setup (\S+) ps} $line -> setup] && $setup < 0} {
-        lappend misses "setup $setup ps in $mode"
-      }
-      if {[regexp {^input worst (\S+) (\S+) (\S+)} $line -> slack pin port] && $slack < $hold_floor} {
-        lappend misses "input hold $slack ps in $mode from $port to $pin"
-      }
-    }
-  }
-}
-if {[llength $misses]} {
-  error "misses after the repair: [join $misses {, }]"
-}

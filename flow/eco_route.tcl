@@ -117,39 +117,19 @@ proc eco_put_guides {net guides} {
   }
 }
 
-# Release one held net: its wiring goes, and its guides become the boxes of
-# that wiring, 1 um wider each way, with a via guide at each via. The guides
-# that release 2.0 left in the database do not reach the pins of some nets
-# (DRT-0218), and neither a new incremental nor a new full global route
-# rewrote them, since they route only nets whose pins changed.
+# Release one held net: it keeps its wiring and its guides, and the router
+# takes them as the net's first route, which it mends where a marker lies.
+# With the wiring removed, the router stopped on guides that release 2.0 left
+# and that no longer reach the net's pins (DRT-0218); guides made from the
+# wiring's boxes drove it past 48 GB on a net of 52 pins.
 proc eco_release_net {net kept} {
   lassign $kept printed guides wire
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
-  $net clearGuides
-  # a detached wire loses its pins in the path reader (ODB-0062)
+  eco_put_guides $net $guides
   $wire attach $net
-  set margin [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach shape [eco_wire_shapes $wire] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - kind via x y
-      set bottom [$via getBottomLayer]
-      set top [$via getTopLayer]
-      set box [odb::new_Rect [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
-      set pairs [list $bottom $top $bottom $bottom $top $top]
-    } else {
-      lassign $shape - layer x0 y0 x1 y1
-      set box [odb::new_Rect [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-      set pairs [list $layer $layer]
-    }
-    foreach {layer via_layer} $pairs {
-      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $guide setIsConnectedToTerm [expr {[$layer getRoutingLevel] == 1}]
-    }
-  }
-  odb::dbWire_destroy [$net getWire]
 }
 
 # Undo the hold, and fail if a held net's wiring differs from its start.
@@ -248,116 +228,166 @@ proc eco_markers {report} {
   return $markers
 }
 
-# Route the nets of the dict $touched (name to net), whose wires the stage has
-# removed, with every other routed net held. A marker releases the held signal
-# nets that it names, which are routed again in the next attempt; a marker
-# that comes back in the same place releases the nets of the cells within
-# 1 um of it as well. A pin without access point (DRT-1231) releases the nets
-# of its cell. Each attempt stops after 10 of the router's iterations, since
-# on this database a marker against a held wire stayed through all 64. At most
-# four attempts. Returns the markers left and the final dict of touched nets.
-proc eco_detailed_route {touched stage log} {
+# One route attempt on the nets of the dict $touched (name to net), whose
+# wires the stage has removed, with every other routed net held. A marker
+# releases the held signal nets that it names, which the next attempt may
+# route again; a marker that comes back in the same place releases the nets
+# of the cells within 1 um of it as well. A pin without access point
+# (DRT-1231) releases the nets of its cell. The attempt stops after 10 of the
+# router's iterations, since on this database a marker against a held wire
+# stayed through all 64. Returns the markers left, the dict of touched nets
+# and the boxes of the markers seen so far.
+proc eco_route_attempt {touched seen_boxes stage log attempt} {
   global build_dir
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set report $build_dir/reports/${stage}_drc.rpt
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set left {}
-  set seen_boxes {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    # Access points that an earlier route stored point the router's writer
-    # at pins of held nets that it no longer computes (DRT-0300), so they are
-    # removed and found again.
-    foreach access_point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $access_point
+  # Access points that an earlier route stored point the router's writer
+  # at pins of held nets that it no longer computes (DRT-0300), so they are
+  # removed and found again.
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+  set held [eco_hold_nets $touched]
+  set started [clock seconds]
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
+  set released {}
+  if {$failed} {
+    # The error names only its code; the pin stands in the session's log.
+    set text ""
+    if {[file exists $log]} {
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
     }
-    set held [eco_hold_nets $touched]
-    set started [clock seconds]
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
-    set released {}
-    if {$failed} {
-      # The error names only its code; the pin stands in the stage's log.
-      set text ""
-      if {[file exists $log]} {
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
-      }
-      set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-      if {![llength $found]} {
-        eco_restore_nets $held
-        error "detailed route attempt $attempt: $message"
-      }
-      set inst [$block findInst [lindex $found end-1]]
-      puts "detailed route attempt $attempt stopped after [expr {[clock seconds] - $started}] s: $message,\
-        on [lindex $found end-1]/[lindex $found end]"
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set released [[$iterm getNet] getName] [$iterm getNet]
-        }
-      }
-      set left [list "no access point on [lindex $found end-1]/[lindex $found end]"]
-    } else {
-      set left [eco_markers $report]
-      puts "router markers after attempt $attempt ([expr {[clock seconds] - $started}] s): [llength $left]"
-      if {![llength $left]} {
-        eco_restore_nets $held
-        return [list {} $touched]
-      }
-      foreach marker $left {
-        lassign $marker names x0 y0 x1 y1
-        puts "  marker: $names at ($x0, $y0) - ($x1, $y1)"
-        foreach source $names {
-          lassign $source kind name
-          if {$kind eq "net" && [$block findNet $name] ne "NULL"} {
-            dict set released $name [$block findNet $name]
-          }
-        }
-        set again 0
-        foreach box $seen_boxes {
-          lassign $box sx0 sy0 sx1 sy1
-          if {$sx0 <= $x1 + 1 && $sx1 >= $x0 - 1 && $sy0 <= $y1 + 1 && $sy1 >= $y0 - 1} {
-            set again 1
-          }
-        }
-        lappend seen_boxes [list $x0 $y0 $x1 $y1]
-        if {!$again} {
-          continue
-        }
-        foreach inst [$block getInsts] {
-          set box [$inst getBBox]
-          if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
-              || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 20} {
-              dict set released [[$iterm getNet] getName] [$iterm getNet]
-            }
-          }
-        }
+    set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+    if {![llength $found]} {
+      eco_restore_nets $held
+      error "detailed route attempt $attempt: $message"
+    }
+    set inst [$block findInst [lindex $found end-1]]
+    puts "detailed route attempt $attempt stopped after [expr {[clock seconds] - $started}] s: $message,\
+      on [lindex $found end-1]/[lindex $found end]"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set released [[$iterm getNet] getName] [$iterm getNet]
       }
     }
-    set count 0
-    set fresh {}
-    dict for {name net} $released {
-      if {[$net getSigType] in {POWER GROUND}} {
+    set left [list "no access point on [lindex $found end-1]/[lindex $found end]"]
+  } else {
+    set left [eco_markers $report]
+    puts "router markers after attempt $attempt ([expr {[clock seconds] - $started}] s): [llength $left]"
+    foreach marker $left {
+      lassign $marker names x0 y0 x1 y1
+      puts "  marker: $names at ($x0, $y0) - ($x1, $y1)"
+      foreach source $names {
+        lassign $source kind name
+        if {$kind eq "net" && [$block findNet $name] ne "NULL"} {
+          dict set released $name [$block findNet $name]
+        }
+      }
+      set again 0
+      foreach box $seen_boxes {
+        lassign $box sx0 sy0 sx1 sy1
+        if {$sx0 <= $x1 + 1 && $sx1 >= $x0 - 1 && $sy0 <= $y1 + 1 && $sy1 >= $y0 - 1} {
+          set again 1
+        }
+      }
+      lappend seen_boxes [list $x0 $y0 $x1 $y1]
+      if {!$again} {
         continue
       }
-      if {[dict exists $held $name]} {
-        eco_release_net $net [dict get $held $name]
-        dict unset held $name
-        lappend fresh $net
-        incr count
-      } elseif {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
+            || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 20} {
+            dict set released [[$iterm getNet] getName] [$iterm getNet]
+          }
+        }
       }
-      dict set touched $name $net
     }
-    eco_restore_nets $held
+  }
+  set count 0
+  dict for {name net} $released {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $held $name]} {
+      eco_release_net $net [dict get $held $name]
+      dict unset held $name
+      incr count
+    }
+    dict set touched $name $net
+  }
+  eco_restore_nets $held
+  if {[llength $left]} {
     puts "nets released for the next attempt: $count, touched now: [dict size $touched]"
   }
-  return [list $left $touched]
+  return [list $left $touched $seen_boxes]
+}
+
+# The stage's detailed route: each attempt runs in a session of its own
+# (flow/eco_route_attempt.tcl), since a second detailed_route in one session
+# stopped on guides that the same database passes in a new session
+# (DRT-0218). At most four attempts. The stage then ends in a last session,
+# $finish_script, on the routed database, with the stage's variables
+# $finish_vars (a dict), $left (the markers left) and $touched_names.
+proc eco_route_stage {touched stage finish_vars finish_script} {
+  global build_dir
+  set dir $build_dir/${stage}_route
+  file delete -force $dir
+  file mkdir $dir
+  write_db $dir/attempt0.odb
+  set channel [open $dir/touched0.tcl w]
+  puts $channel [list set touched_names [dict keys $touched]]
+  puts $channel [list set seen_boxes {}]
+  puts $channel [list set left {}]
+  close $channel
+  set flow [file dirname [info script]]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set ::env(ECO_ROUTE_DIR) $dir
+    set ::env(ECO_ROUTE_ATTEMPT) $attempt
+    set ::env(ECO_ROUTE_STAGE) $stage
+    if {[catch {exec openroad -exit -no_init [file join $flow eco_route_attempt.tcl] > $dir/attempt$attempt.log 2>@1} message]} {
+      puts [exec tail -30 $dir/attempt$attempt.log]
+      error "route attempt $attempt failed, see $dir/attempt$attempt.log"
+    }
+    puts [exec grep -E "^(nets held|held nets|router markers|  marker:|detailed route attempt|nets released)" \
+      $dir/attempt$attempt.log]
+    source $dir/touched$attempt.tcl
+    if {![llength $left]} {
+      break
+    }
+  }
+  set attempt [expr {min($attempt, 4)}]
+  eco_finish_stage $stage $dir/attempt$attempt.odb \
+    [dict merge $finish_vars [dict create left $left touched_names $touched_names]] $finish_script
+}
+
+# The last session of a stage, on database $db, with the variables of the
+# dict $finish_vars.
+proc eco_finish_stage {stage db finish_vars finish_script} {
+  global build_dir
+  set dir $build_dir/${stage}_route
+  file mkdir $dir
+  set channel [open $dir/finish.tcl w]
+  dict for {name value} $finish_vars {
+    puts $channel [list set $name $value]
+  }
+  close $channel
+  set ::env(ECO_FINISH_DB) $db
+  set ::env(ECO_FINISH_VARS) $dir/finish.tcl
+  set flow [file dirname [info script]]
+  if {[catch {exec openroad -exit -no_init [file join $flow $finish_script] > $dir/finish.log 2>@1} message]} {
+    puts [exec cat $dir/finish.log]
+    error "the stage's last session failed: see $dir/finish.log"
+  }
+  puts [exec cat $dir/finish.log]
 }
 
 # Fill. The stage removes every fill cell so that new cells find free sites,
