@@ -51,17 +51,25 @@ workload = "test=workload"
 # netlist and clock_tree are left out of the frozen items: the logic changes
 # by design, and the clock tree gains the new flops as sinks. base_layers and
 # layers are left out too, since new cells and wires are the change itself.
-# Fill cells are no logic: those under and beside a new cell give way to it,
-# and every other fill cell of release 2.0 stands where it stood.
 [frozen]
 start = "build/hbin/6_2_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells under and beside the new cells give way to them"
 
 # The ECO's own targets. No start cell moves. cells_added and nets_rerouted
-# are at most twice what the change derives (run record 16, section
-# Derivation of the ECO's size).
+# are at most twice what the change derives (run record
+# 16_release_2_1, section Derivation of the ECO's size): 99 cells (58 from
+# the logic difference, 41 hold buffers) and 178 nets (58 new nets of the
+# difference, 8 tie nets that lose a sink, 10 scan links, 10 scan enable
+# and 10 clock leaf nets that gain a pin, and the 41 new and 41 split nets
+# of the hold buffers).
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 198
+
+[[goal]]
+figure = "nets_rerouted"
+max = 356
