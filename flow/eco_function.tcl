@@ -417,7 +417,7 @@ global_route -end_incremental
 # The route attempts and the rest of the stage (fill, the database, the
 # extracted wires and the reports) each run in a session of their own:
 # flow/eco_route_attempt.tcl and flow/eco_function_finish.tcl.
-eco_route_stage $touched 7_1_function [dict create \
+eco_route_stage $touched 7_1_function [lmap inst $new_insts {$inst getName}] [dict create \
   start_fill $start_fill \
   new_names [lmap inst $new_insts {$inst getName}] \
   new_flop_names [lmap inst $new_flops {$inst getName}]] eco_function_finish.tcl

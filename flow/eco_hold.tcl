@@ -266,7 +266,7 @@ if {[dict size $short]} {
   global_route -end_incremental
   # The route attempts and the stage's end run in sessions of their own
   # (flow/eco_route.tcl); the end is this script's own part above.
-  eco_route_stage $touched 7_2_hold [dict create start_fill $start_fill added_names $added_names] eco_hold.tcl
+  eco_route_stage $touched 7_2_hold $added_names [dict create start_fill $start_fill added_names $added_names] eco_hold.tcl
 } else {
   file mkdir $build_dir/7_2_hold_route
   write_db $build_dir/7_2_hold_route/unchanged.odb

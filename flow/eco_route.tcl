@@ -54,10 +54,64 @@ proc eco_wire_print {shapes} {
   return [lsort $printed]
 }
 
+# Whether a shape of the list on M1 or M2, or a via whose bottom layer is M1,
+# meets a box of the dict $near_rows (row to boxes).
+proc eco_shapes_near {shapes near_rows row_height reach} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - kind via x y
+      if {[[$via getBottomLayer] getRoutingLevel] != 1} {
+        continue
+      }
+      set x0 [expr {$x - $reach}]
+      set y0 [expr {$y - $reach}]
+      set x1 [expr {$x + $reach}]
+      set y1 [expr {$y + $reach}]
+    } else {
+      lassign $shape - layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] ni {1 2}} {
+        continue
+      }
+    }
+    for {set row [expr {$y0 / $row_height}]} {$row * $row_height <= $y1} {incr row} {
+      if {![dict exists $near_rows $row]} {
+        continue
+      }
+      foreach box [dict get $near_rows $row] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Hold every routed signal net of the block outside the dict $touched.
 # Returns a dict of held net name to its printed wiring and its guides.
-proc eco_hold_nets {touched} {
+#
+# A net with a shape on M1 or M2, or a via from M1, within 0.1 um of a new
+# cell (the boxes $new_boxes) is not held but routed with its wiring as its
+# first route, and its name goes to ::eco_near_nets. The router checks
+# neither held wires nor a cell's own shapes, which are both fixed, against
+# each other: on a first release 2.1 database sign-off's LVS found four
+# shorts of held wires to the pins and inside shapes of new flops, where the
+# router had reported none.
+proc eco_hold_nets {touched {new_boxes {}}} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set row_height [expr {round(0.27 * $units)}]
+  set reach [expr {round(0.1 * $units)}]
+  set near_rows {}
+  foreach box $new_boxes {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    for {set row [expr {[lindex $box 1] / $row_height}]} {$row * $row_height <= [lindex $box 3]} {incr row} {
+      dict lappend near_rows $row $box
+    }
+  }
+  set ::eco_near_nets {}
   set held {}
   set odd 0
   foreach net [$block getNets] {
@@ -68,6 +122,10 @@ proc eco_hold_nets {touched} {
     }
     set wire [$net getWire]
     set shapes [eco_wire_shapes $wire]
+    if {[dict size $near_rows] && [eco_shapes_near $shapes $near_rows $row_height $reach]} {
+      lappend ::eco_near_nets $name
+      continue
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {
@@ -237,7 +295,7 @@ proc eco_markers {report} {
 # router's iterations, since on this database a marker against a held wire
 # stayed through all 64. Returns the markers left, the dict of touched nets
 # and the boxes of the markers seen so far.
-proc eco_route_attempt {touched seen_boxes stage log attempt} {
+proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes} {
   global build_dir
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -249,7 +307,11 @@ proc eco_route_attempt {touched seen_boxes stage log attempt} {
   foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
   }
-  set held [eco_hold_nets $touched]
+  set held [eco_hold_nets $touched $new_boxes]
+  foreach name $::eco_near_nets {
+    dict set touched $name [$block findNet $name]
+  }
+  puts "nets beside new cells routed with their wiring as a first route: [llength $::eco_near_nets]"
   set started [clock seconds]
   set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
   set released {}
@@ -337,7 +399,7 @@ proc eco_route_attempt {touched seen_boxes stage log attempt} {
 # (DRT-0218). At most four attempts. The stage then ends in a last session,
 # $finish_script, on the routed database, with the stage's variables
 # $finish_vars (a dict), $left (the markers left) and $touched_names.
-proc eco_route_stage {touched stage finish_vars finish_script} {
+proc eco_route_stage {touched stage new_names finish_vars finish_script} {
   global build_dir
   set dir $build_dir/${stage}_route
   file delete -force $dir
@@ -348,6 +410,9 @@ proc eco_route_stage {touched stage finish_vars finish_script} {
   puts $channel [list set seen_boxes {}]
   puts $channel [list set left {}]
   close $channel
+  set channel [open $dir/new.tcl w]
+  puts $channel [list set new_names $new_names]
+  close $channel
   set flow [file dirname [info script]]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set ::env(ECO_ROUTE_DIR) $dir
@@ -357,7 +422,7 @@ proc eco_route_stage {touched stage finish_vars finish_script} {
       puts [exec tail -30 $dir/attempt$attempt.log]
       error "route attempt $attempt failed, see $dir/attempt$attempt.log"
     }
-    puts [exec grep -E "^(nets held|held nets|router markers|  marker:|detailed route attempt|nets released)" \
+    puts [exec grep -E "^(nets held|held nets|nets beside|router markers|  marker:|detailed route attempt|nets released)" \
       $dir/attempt$attempt.log]
     source $dir/touched$attempt.tcl
     if {![llength $left]} {

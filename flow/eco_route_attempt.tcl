@@ -20,8 +20,19 @@ foreach name $touched_names {
   }
   dict set touched $name $net
 }
+source $dir/new.tcl
+set new_boxes {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "new cell $name is not in the design"
+  }
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 file mkdir $build_dir/reports
-lassign [eco_route_attempt $touched $seen_boxes $stage $dir/attempt$attempt.log $attempt] left touched seen_boxes
+lassign [eco_route_attempt $touched $seen_boxes $stage $dir/attempt$attempt.log $attempt $new_boxes] \
+  left touched seen_boxes
 
 write_db $dir/attempt$attempt.odb
 set channel [open $dir/touched$attempt.tcl w]
