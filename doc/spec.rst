@@ -314,7 +314,10 @@ balanced within one flop (832 or 833 flops each in run ``04_flow_repairs``, 833 
 13,340 flops of release 1.1, 801 or 802 for the 12,822 flops of the 13-entry coalescers) and stitched by placement between ``scan_in[i]`` and
 ``scan_out[i]``. Once the tree is built, each chain is stitched again over the same flops in the
 order of their leaf clock nets, so that about 92% of the links join two flops on one leaf and need
-no hold repair. The scan ports are declared in the RTL, with ``scan_out`` tied low there.
+no hold repair. The scan ports are declared in the RTL, with ``scan_out`` tied low there. Release
+2.1's ECO stitches each of its ten new flops into the chain in front of the register whose clock
+leaf it joins, so its chains hold 801 to 809 flops, and its own scan checks allow that spread (one
+flop, and the ten new flops).
 
 Size
 ----

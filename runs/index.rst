@@ -17,7 +17,9 @@ the 217.890 x 145.260 um die. Run 12 was stopped in its first ECO stage, and its
 that stage's own reading of the extracted wires. Run 13's verdict is the release check on its
 database, from commit 90303f3 with the locked goal of the new outline. Run 15 is release 2.1's
 ECO stages as trials on copies of run 14's routed database, and its DRC column is the router's own
-count after the functional stage, of which the unchanged database gives 68.
+count after the functional stage, of which the unchanged database gives 68. Run 16 is release
+2.1's ECO stages at commit 92d3b9b on a build of release 2.0, judged by the ECO configuration's
+sign-off run; its DRC column is that run's count of routing faults.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
@@ -53,9 +55,12 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             passed
 ``15_eco_direction``        ECO stages, -         -          -      -          127   -
                             stopped
+``16_release_2_1``          sign-off,   +2.3      0          +4.5   0          1     9,684
+                            failed
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
-The sign-off figures of run ``13_release_2_0`` are in ``signoff.csv``, written by ``signoff run
---record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
+The sign-off figures of run ``13_release_2_0`` (rows ``hbin``) and of release 2.1's run
+``16_release_2_1`` (rows ``hbin_eco``, not signed off) are in ``signoff.csv``, written by ``signoff
+run --record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
 ``hbin_routed.png`` the routed layout of run ``13_release_2_0`` (cells, flops, macros, the M9
 supply straps and the pins; fill left out).

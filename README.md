@@ -30,11 +30,32 @@ low. The change is an ECO on release 2.0's routed database: the RTL and bench ch
 `eco/`, which make applies to copies, and `signoff/hbin_eco.toml` judges the result against the
 same locked limits, with release 2.0's database as its frozen start.
 
-Release 2.1 is not released and has no target table yet. Its bench passes every run on the patched
-RTL, and the ECO configuration's bench, coverage and mutant checks pass. The ECO stages derive the
-change (10 flops and 48 gates), place, clock and stitch it, but their detailed routes stopped with
-router markers, most of which the router also reports on the unchanged release 2.0 database (run
-`15_eco_direction`). No release 2.1 database has been signed off, so the tag `v2.1` is not set.
+Release 2.1 is not released, and the tag `v2.1` is not set: its sign-off run fails on one routing
+fault. The ECO stages now route only the nets that the change touches, with every other net held
+as it was, and make a database in which the sign-off command passes every check but routing: 104
+cells added, none moved or removed, 214 nets rerouted, setup +2.3 ps and hold +4.5 ps, and hold
+from the input ports raised from +1.1 ps to +9.4 ps (run `16_release_2_1`). The one fault is an
+M5 end-of-line spacing between the macro output that the change reads and a held wire, which the
+router does not check. `make signoff` has not yet run to its end from a clean clone with these
+stages.
+
+Figures of release 2.1's sign-off run in run `16_release_2_1` (commit 92d3b9b, not signed off),
+beside release 2.0's:
+
+| Target | Limit | Release 2.0 | Release 2.1 (ECO) |
+|---|---|---|---|
+| Clock, SS, setup slack, functional and shift | 941 ps | +2.3 ps, +1,028.3 ps | +2.3 ps, +1,028.1 ps |
+| Hold, FF, both modes | no negative slack | +1.1 ps | +4.5 ps |
+| Hold from every input port, FF, both modes | at least 5 ps (release 2.1) | +1.12 ps | +9.38 ps |
+| Clock pin slew, TT | at most 60 ps | 42.4 ps | 47.6 ps |
+| Clock insertion, skew, port register skew, SS (own check) | 300, 60, 30 ps | 273.2, 56.9, 20.5 ps | 273.3, 56.9, 20.0 ps |
+| Hold buffers (own check) | aim under 1,000 | 876 | 920 |
+| Cells placed, cell area | - | 62,438, 9,672.4 um2 | 62,542, 9,683.8 um2 |
+| Cells added, moved, nets rerouted (frozen check) | at most 198, 0, 356 | - | 104, 0, 214 |
+| Scan chains | 16 | 801 or 802 flops | 801 to 809 flops |
+| Power on the workload, TT (estimate) | - | 92.8 mW | 92.8 mW |
+| Static IR drop (estimate) | 2% per rail | 1.47% | 1.47% |
+| Routing, DRC, LVS | clean | clean | 1 routing fault (M5), DRC and LVS clean |
 
 ## Targets
 
@@ -157,8 +178,11 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
-- Release 2.1's ECO stages do not yet end in a routed database (run `15_eco_direction`). Their
-  scan stitching balances chain lengths and so leaves four links of 85 to 109 um.
+- Release 2.1 is not signed off: one M5 end-of-line fault between a wire of the ECO and a held
+  wire (run `16_release_2_1`), and no `make signoff` from a clean clone with the current ECO
+  stages or `--release` run of its configuration.
+- The router does not check its wires' end-of-line rules, or cells' own shapes, against the wires
+  that the ECO stages hold; sign-off's routing and LVS checks found what it missed.
 - Margins are thin: setup +2.3 ps at SS and hold +1.1 ps at FF, both smaller than release 1.1's.
   The hold path is the primitive bus into its port register, whose driver is the chip's, so a chip
   that times the block flat may see less.
