@@ -171,3 +171,12 @@ eco-bench-fails: $(ECO_BAD)/unpatched/Vhbin_tb $(foreach mutant,$(ECO_MUTANTS),$
 		grep -m1 "dir [01], expected [01]" $$log || { echo "no bit 30 message on $$bad ($$log)"; exit 1; }; \
 	done
 	@echo "the release 2.1 bench fails on release 2.0's RTL and on both mutants as it should"
+
+# The held-wiring comparison of the ECO route on a bad input (a held net whose
+# wiring changed), on release 2.0's routed database.
+.PHONY: eco-route-fails
+eco-route-fails: $(ECO_START).odb
+	@mkdir -p $(ECO_DIR)/logs
+	@FLOW_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_START).odb $(OPENROAD) tests/cases/eco_route_changed.tcl > $(ECO_DIR)/logs/eco_route_fails.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/logs/eco_route_fails.log; exit 1; }
+	@grep "fails as it should" $(ECO_DIR)/logs/eco_route_fails.log

@@ -37,7 +37,8 @@ find, and that this moved wires far from the change and took over an hour. The r
 stage (``flow/eco_route.tcl``) now holds every routed signal net outside the stage's list: for the
 router's run each becomes special, with its shapes as special wires, which the router reads as
 fixed; afterwards the special wires go, and each held net's wiring is compared with what it was.
-The stage fails on any difference. The trials on the working build met these faults, in order:
+The stage fails on any difference; ``make eco-route-fails`` shows that comparison failing on a held
+net whose wiring was cut by one shape (on release 2.0's database, it named ``_000000_``). The trials on the working build met these faults, in order:
 
 - The router stops on held nets' guides (DRT-0218). The guides are set aside and put back.
 - The router's writer removes the wiring of every net, special or not, and writes back only what

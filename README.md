@@ -127,6 +127,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make eco-source` | release 2.1's RTL and bench: copies of `rtl/` and `tb/` in `build/eco/src/` with the patches of `eco/` applied |
 | `make eco-bench-fails` | release 2.1's bench on release 2.0's RTL and on two mutants of the change, each of which must fail the direction run |
 | `make eco-release` | release 2.1's ECO stages on a copy of release 2.0's routed database (`build/eco/`), its GDS and reports |
+| `make eco-route-fails` | the ECO route's held-wiring comparison on a bad input (a held net whose wiring changed), on release 2.0's routed database; it must fail and name the net (50 s) |
 | `make handoff-eco`, `make check-eco` | release 2.1's hand-off set, and the project's own checks with the input hold check on its database |
 | `make signoff` | release 2.0's flow to GDS and its hand-off set, then release 2.1's ECO stages and set, and for each release `signoff run` on its configuration, the project's own checks and the check of the hand-off set |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
