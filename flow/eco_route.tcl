@@ -8,7 +8,10 @@
 # therefore held: it is made special, with its shapes as special wires, which
 # the router reads as fixed. After the run the special wires go and the flag
 # is cleared, each held net's wiring is compared with what it was, and a held
-# net whose wiring changed stops the stage.
+# net whose wiring changed stops the stage. Since the router does not check
+# every rule against fixed wires, an attempt that leaves no router marker is
+# checked again in a new session with every net restored (eco_check_faults),
+# and the held nets that a fault names are routed in the next attempt.
 
 # the shapes of a net's wiring, each as a list: layer or via name, box or origin
 proc eco_wire_shapes {wire} {
@@ -286,6 +289,168 @@ proc eco_markers {report} {
   return $markers
 }
 
+# The net that a report names: the reports write names as the database holds
+# them, or with the backslashes of a bus index, depending on the writer.
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# The nets that markers release: the signal nets each marker names, and, for
+# a marker that comes back within 1 um of one seen in an earlier attempt, the
+# nets of at most 20 pins of the standard cells within 1 um of it. Returns
+# the dict of released nets (name to net) and the boxes of markers seen.
+proc eco_release_for {markers seen_boxes label} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set released {}
+  set before $seen_boxes
+  foreach marker $markers {
+    lassign $marker names x0 y0 x1 y1
+    puts "  $label: $names at ($x0, $y0) - ($x1, $y1)"
+    foreach source $names {
+      lassign $source kind name
+      if {$kind eq "net" && [set net [eco_find_net $name]] ne "NULL"} {
+        dict set released [$net getName] $net
+      }
+    }
+    set again 0
+    foreach box $before {
+      lassign $box sx0 sy0 sx1 sy1
+      if {$sx0 <= $x1 + 1 && $sx1 >= $x0 - 1 && $sy0 <= $y1 + 1 && $sy1 >= $y0 - 1} {
+        set again 1
+      }
+    }
+    lappend seen_boxes [list $x0 $y0 $x1 $y1]
+    if {!$again} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
+          || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 20} {
+          dict set released [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [list $released $seen_boxes]
+}
+
+# The router checks its wires against held wires, which are fixed to it, but
+# not every rule: on a release 2.1 database sign-off found an M5 end-of-line
+# fault between a routed net and a held one, where the router had reported no
+# marker. With every net restored, the router's own checker (check_drc) runs
+# over the parts of the block that the touched nets' wiring reaches, in
+# squares of 40 um, each cut down to the touched shapes within it and 1 um
+# around them. A fault is a marker that names a net held in the attempt
+# together with a touched net or a new cell. Every other marker lies between
+# nets that the router saw as its own in the same run, as in release 2.0's
+# full route: over the whole of release 2.0's database, which sign-off
+# passes, the checker reports 705 markers.
+# Returns the faults, in the form of eco_markers.
+proc eco_check_faults {touched held_names new_names stage attempt} {
+  global build_dir
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tile [expr {40 * $units}]
+  set margin [expr {1 * $units}]
+  set started [clock seconds]
+  # the box that the touched shapes span in each tile
+  set spans {}
+  dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [eco_wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - kind via x y
+        set box [list $x $y $x $y]
+      } else {
+        lassign $shape - layer x0 y0 x1 y1
+        set box [list $x0 $y0 $x1 $y1]
+      }
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {$x0 - $margin}]
+      set y0 [expr {$y0 - $margin}]
+      set x1 [expr {$x1 + $margin}]
+      set y1 [expr {$y1 + $margin}]
+      for {set tx [expr {$x0 / $tile}]} {$tx * $tile <= $x1} {incr tx} {
+        for {set ty [expr {$y0 / $tile}]} {$ty * $tile <= $y1} {incr ty} {
+          set cx0 [expr {max($x0, $tx * $tile)}]
+          set cy0 [expr {max($y0, $ty * $tile)}]
+          set cx1 [expr {min($x1, ($tx + 1) * $tile)}]
+          set cy1 [expr {min($y1, ($ty + 1) * $tile)}]
+          if {[dict exists $spans "$tx $ty"]} {
+            lassign [dict get $spans "$tx $ty"] sx0 sy0 sx1 sy1
+            set cx0 [expr {min($cx0, $sx0)}]
+            set cy0 [expr {min($cy0, $sy0)}]
+            set cx1 [expr {max($cx1, $sx1)}]
+            set cy1 [expr {max($cy1, $sy1)}]
+          }
+          dict set spans "$tx $ty" [list $cx0 $cy0 $cx1 $cy1]
+        }
+      }
+    }
+  }
+  set held {}
+  foreach name $held_names {
+    dict set held $name 1
+  }
+  set new {}
+  foreach name $new_names {
+    dict set new $name 1
+  }
+  set faults {}
+  set seen {}
+  set markers 0
+  set index 0
+  dict for {key box} $spans {
+    incr index
+    set report $build_dir/reports/${stage}_check${attempt}_$index.rpt
+    file delete $report
+    drt::check_drc -box $box -output_file $report
+    foreach marker [eco_markers $report] {
+      incr markers
+      if {[dict exists $seen $marker]} {
+        continue
+      }
+      dict set seen $marker 1
+      set names [lindex $marker 0]
+      set names_held 0
+      set names_touched 0
+      foreach source $names {
+        lassign $source kind name
+        if {$kind eq "net" && [set net [eco_find_net $name]] ne "NULL"} {
+          if {[dict exists $held [$net getName]]} {
+            incr names_held
+          } elseif {[dict exists $touched [$net getName]]} {
+            incr names_touched
+          }
+        } elseif {$kind eq "inst" && [dict exists $new [string map {\\ {}} $name]]} {
+          incr names_touched
+        }
+      }
+      if {$names_held && $names_touched} {
+        lappend faults $marker
+      }
+    }
+  }
+  puts "check over [dict size $spans] boxes ([expr {[clock seconds] - $started}] s): $markers markers, [llength $faults] faults"
+  return $faults
+}
+
 # One route attempt on the nets of the dict $touched (name to net), whose
 # wires the stage has removed, with every other routed net held. A marker
 # releases the held signal nets that it names, which the next attempt may
@@ -295,7 +460,7 @@ proc eco_markers {report} {
 # router's iterations, since on this database a marker against a held wire
 # stayed through all 64. Returns the markers left, the dict of touched nets
 # and the boxes of the markers seen so far.
-proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes} {
+proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes new_names} {
   global build_dir
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -308,6 +473,7 @@ proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes} {
     odb::dbAccessPoint_destroy $access_point
   }
   set held [eco_hold_nets $touched $new_boxes]
+  set held_names [dict keys $held]
   foreach name $::eco_near_nets {
     dict set touched $name [$block findNet $name]
   }
@@ -340,39 +506,7 @@ proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes} {
   } else {
     set left [eco_markers $report]
     puts "router markers after attempt $attempt ([expr {[clock seconds] - $started}] s): [llength $left]"
-    foreach marker $left {
-      lassign $marker names x0 y0 x1 y1
-      puts "  marker: $names at ($x0, $y0) - ($x1, $y1)"
-      foreach source $names {
-        lassign $source kind name
-        if {$kind eq "net" && [$block findNet $name] ne "NULL"} {
-          dict set released $name [$block findNet $name]
-        }
-      }
-      set again 0
-      foreach box $seen_boxes {
-        lassign $box sx0 sy0 sx1 sy1
-        if {$sx0 <= $x1 + 1 && $sx1 >= $x0 - 1 && $sy0 <= $y1 + 1 && $sy1 >= $y0 - 1} {
-          set again 1
-        }
-      }
-      lappend seen_boxes [list $x0 $y0 $x1 $y1]
-      if {!$again} {
-        continue
-      }
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < ($x0 - 1) * $units || [$box xMin] > ($x1 + 1) * $units
-            || [$box yMax] < ($y0 - 1) * $units || [$box yMin] > ($y1 + 1) * $units} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] <= 20} {
-            dict set released [[$iterm getNet] getName] [$iterm getNet]
-          }
-        }
-      }
-    }
+    lassign [eco_release_for $left $seen_boxes "marker"] released seen_boxes
   }
   set count 0
   dict for {name net} $released {
@@ -390,7 +524,46 @@ proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes} {
   if {[llength $left]} {
     puts "nets released for the next attempt: $count, touched now: [dict size $touched]"
   }
-  return [list $left $touched $seen_boxes]
+  return [list $left $touched $seen_boxes $held_names]
+}
+
+# The check of an attempt that left no router marker, in a session of its own
+# (flow/eco_route_check.tcl) on the attempt's database: in the attempt's
+# session the checker saw the held nets as the router had read them, special,
+# and found no fault where a new session found the one that sign-off reported.
+# A fault releases the nets it names, which the next attempt routes with
+# their wiring as a first route. Updates the attempt's touched nets, markers
+# left and boxes seen.
+proc eco_check_attempt {dir stage attempt} {
+  set block [ord::get_db_block]
+  source $dir/touched$attempt.tcl
+  source $dir/held$attempt.tcl
+  source $dir/new.tcl
+  set touched {}
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "touched net $name is not in the design"
+    }
+    dict set touched $name $net
+  }
+  set left [eco_check_faults $touched $held_names $new_names $stage $attempt]
+  lassign [eco_release_for $left $seen_boxes "check fault"] released seen_boxes
+  set count 0
+  dict for {name net} $released {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr count
+    }
+  }
+  if {[llength $left]} {
+    puts "nets released for the next attempt after the check: $count, touched now: [dict size $touched]"
+  }
+  set channel [open $dir/touched$attempt.tcl w]
+  puts $channel [list set touched_names [dict keys $touched]]
+  puts $channel [list set seen_boxes $seen_boxes]
+  puts $channel [list set left $left]
+  close $channel
 }
 
 # The stage's detailed route: each attempt runs in a session of its own
@@ -425,6 +598,14 @@ proc eco_route_stage {touched stage new_names finish_vars finish_script} {
     puts [exec grep -E "^(nets held|held nets|nets beside|router markers|  marker:|detailed route attempt|nets released)" \
       $dir/attempt$attempt.log]
     source $dir/touched$attempt.tcl
+    if {![llength $left]} {
+      if {[catch {exec openroad -exit -no_init [file join $flow eco_route_check.tcl] > $dir/check$attempt.log 2>@1} message]} {
+        puts [exec tail -30 $dir/check$attempt.log]
+        error "the check of route attempt $attempt failed, see $dir/check$attempt.log"
+      }
+      puts [exec grep -E "^(check over|  check fault:|nets released)" $dir/check$attempt.log]
+      source $dir/touched$attempt.tcl
+    }
     if {![llength $left]} {
       break
     }

@@ -31,12 +31,15 @@ foreach name $new_names {
   lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 file mkdir $build_dir/reports
-lassign [eco_route_attempt $touched $seen_boxes $stage $dir/attempt$attempt.log $attempt $new_boxes] \
-  left touched seen_boxes
+lassign [eco_route_attempt $touched $seen_boxes $stage $dir/attempt$attempt.log $attempt $new_boxes $new_names] \
+  left touched seen_boxes held_names
 
 write_db $dir/attempt$attempt.odb
 set channel [open $dir/touched$attempt.tcl w]
 puts $channel [list set touched_names [dict keys $touched]]
 puts $channel [list set seen_boxes $seen_boxes]
 puts $channel [list set left $left]
+close $channel
+set channel [open $dir/held$attempt.tcl w]
+puts $channel [list set held_names $held_names]
 close $channel

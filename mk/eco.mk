@@ -38,7 +38,7 @@ ECO_STAGE = $(ECO_DIR)/7_2_hold
 .PHONY: eco-function eco-hold eco-release handoff-eco handoff-check-eco check-eco input-hold input-hold-fails
 
 $(ECO_DIR)/7_1_function.inputs: $(ECO_START).odb $(ECO_START).spef $(ECO_START).v $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v \
-		scripts/eco_difference.py flow/eco_function.tcl flow/eco_function_finish.tcl flow/eco_route.tcl flow/eco_route_attempt.tcl flow/scan_order.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
+		scripts/eco_difference.py flow/eco_function.tcl flow/eco_function_finish.tcl flow/eco_route.tcl flow/eco_route_attempt.tcl flow/eco_route_check.tcl flow/scan_order.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_DIR)/7_1_function.odb: $(ECO_DIR)/7_1_function.inputs
@@ -53,7 +53,7 @@ $(ECO_DIR)/7_1_function.odb: $(ECO_DIR)/7_1_function.inputs
 		|| { tail -40 $(ECO_DIR)/logs/7_1_function.log; exit 1; }
 	@cat $(ECO_DIR)/logs/7_1_function.time
 
-$(ECO_DIR)/7_2_hold.inputs: $(ECO_DIR)/7_1_function.odb flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_attempt.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
+$(ECO_DIR)/7_2_hold.inputs: $(ECO_DIR)/7_1_function.odb flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_attempt.tcl flow/eco_route_check.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_DIR)/7_2_hold.odb: $(ECO_DIR)/7_2_hold.inputs
@@ -180,3 +180,12 @@ eco-route-fails: $(ECO_START).odb
 	@FLOW_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_START).odb $(OPENROAD) tests/cases/eco_route_changed.tcl > $(ECO_DIR)/logs/eco_route_fails.log 2>&1 \
 		|| { tail -5 $(ECO_DIR)/logs/eco_route_fails.log; exit 1; }
 	@grep "fails as it should" $(ECO_DIR)/logs/eco_route_fails.log
+
+# The check that ends each ECO route attempt fails on a marker between a
+# touched net and a held one (tests/cases/eco_check_fault.tcl).
+.PHONY: eco-check-fails
+eco-check-fails: $(ECO_START).odb
+	@mkdir -p $(ECO_DIR)/logs
+	@FLOW_DIR=$(ECO_DIR)/check_fails CHECK_DESIGN=$(ECO_START).odb $(OPENROAD) tests/cases/eco_check_fault.tcl > $(ECO_DIR)/logs/eco_check_fails.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/logs/eco_check_fails.log; exit 1; }
+	@grep "fails as it should" $(ECO_DIR)/logs/eco_check_fails.log
