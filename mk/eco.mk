@@ -35,7 +35,7 @@ eco-synth: $(ECO_DIR)/synth.v
 ECO_START = $(FLOW_DIR)/6_2_eco
 ECO_STAGE = $(ECO_DIR)/7_2_hold
 
-.PHONY: eco-function eco-hold eco-release handoff-eco handoff-check-eco check-eco input-hold input-hold-fails
+.PHONY: eco-function eco-hold eco-release picture-eco handoff-eco handoff-check-eco check-eco input-hold input-hold-fails
 
 $(ECO_DIR)/7_1_function.inputs: $(ECO_START).odb $(ECO_START).spef $(ECO_START).v $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v \
 		scripts/eco_difference.py flow/eco_function.tcl flow/eco_function_finish.tcl flow/eco_route.tcl flow/eco_route_attempt.tcl flow/eco_route_check.tcl flow/scan_order.tcl flow/platform.tcl $(FLOW_CORNERS) FORCE
@@ -189,3 +189,7 @@ eco-check-fails: $(ECO_START).odb
 	@FLOW_DIR=$(ECO_DIR)/check_fails CHECK_DESIGN=$(ECO_START).odb $(OPENROAD) tests/cases/eco_check_fault.tcl > $(ECO_DIR)/logs/eco_check_fails.log 2>&1 \
 		|| { tail -5 $(ECO_DIR)/logs/eco_check_fails.log; exit 1; }
 	@grep "fails as it should" $(ECO_DIR)/logs/eco_check_fails.log
+
+# Release 2.1's routed layout, with the cells of both ECO stages in green
+picture-eco: $(ECO_STAGE).odb
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/hbin_eco_routed.png $(ECO_DIR)/7_1_function_route/new.tcl $(ECO_DIR)/7_2_hold_route/new.tcl

@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -6,7 +7,22 @@ import tempfile
 import klayout.db as db
 import klayout.lay as lay
 
+# layout_picture.py DESIGN.odb PICTURE.png [NEW.tcl ...]: the optional files
+# are an ECO stage's lists of new cells (set new_names {...}), which are drawn
+# in their own colour and enlarged to be seen at the picture's scale.
 design, picture_file = sys.argv[1], sys.argv[2]
+new_names = set()
+for list_file in sys.argv[3:]:
+    text = open(list_file).read().strip()
+    if not (text.startswith("set new_names {") and text.endswith("}")):
+        sys.exit(f"{list_file}: not a list of new cells")
+    body = text[len("set new_names {"):-1]
+    # a Tcl list of bare words and braced words; a braced word is taken as it stands
+    words = re.findall(r"\{([^{}]*)\}|([^\s{}]+)|(\S)", body)
+    if any(stray for _, _, stray in words):
+        sys.exit(f"{list_file}: a list that this reader does not take")
+    # the database escapes a bus index with backslashes, and the DEF reader drops them
+    new_names.update((braced or bare).replace("\\", "") for braced, bare, _ in words)
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_files = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
@@ -24,6 +40,7 @@ with tempfile.TemporaryDirectory() as work:
     config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE"
+    config.instance_property_name = "name"
     source = db.Layout()
     source.read(def_file, options)
 
@@ -32,14 +49,22 @@ names = {source.get_info(index).name: index for index in source.layer_indexes()}
 outline = names["OUTLINE"]
 
 # cells, flops and macros by outline, pins and the M9 straps by their shapes
-kinds = ["cells", "flops", "macros", "straps", "pins"]
-colors = {"cells": 0xa8c8e8, "flops": 0x3070b0, "macros": 0xd08030, "straps": 0x909090, "pins": 0xd02020}
+kinds = ["cells", "flops", "macros", "straps", "pins", "new"]
+colors = {"cells": 0xa8c8e8, "flops": 0x3070b0, "macros": 0xd08030, "straps": 0x909090, "pins": 0xd02020,
+          "new": 0x10a040}
 layout = db.Layout()
 layout.dbu = source.dbu
 cell = layout.create_cell(top.name)
 layers = {kind: layout.layer(db.LayerInfo(number, 0)) for number, kind in enumerate(kinds, 1)}
+new_found = set()
 for inst in top.each_inst():
     name = inst.cell.name
+    instance = (inst.property("name") or "").replace("\\", "")
+    if instance in new_names:
+        new_found.add(instance)
+        box = inst.bbox(outline)
+        cell.shapes(layers["new"]).insert(box.enlarged(1200, 1200))
+        continue
     if name.startswith("fakeregfile"):
         kind = "macros"
     elif name.startswith("SDFH"):
@@ -56,6 +81,8 @@ for layer_name, kind in (("M9", "straps"), ("M4.PIN", "pins"), ("M5.PIN", "pins"
         box = shape.bbox()
         cell.shapes(layers[kind]).insert(box.enlarged(400, 400) if kind == "pins" else box)
 cell.shapes(layers["straps"]).insert(top.bbox())
+if new_found != new_names:
+    sys.exit(f"{len(new_names - new_found)} new cells are not in {design}, such as {sorted(new_names - new_found)[:3]}")
 
 view = lay.LayoutView()
 view.create_layout(True)
