@@ -19,7 +19,10 @@ database, from commit 90303f3 with the locked goal of the new outline. Run 15 is
 ECO stages as trials on copies of run 14's routed database, and its DRC column is the router's own
 count after the functional stage, of which the unchanged database gives 68. Run 16 is release
 2.1's ECO stages at commit 92d3b9b on a build of release 2.0, judged by the ECO configuration's
-sign-off run; its DRC column is that run's count of routing faults.
+sign-off run; its DRC column is that run's count of routing faults. Run 17 is release 2.1's ECO
+stages at commit b5051f1, with each route attempt checked afterwards, on a build of release 2.0 and
+again in ``make signoff`` on a clean clone; its verdict is the release check of the ECO
+configuration on that database.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
@@ -57,10 +60,13 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             stopped
 ``16_release_2_1``          sign-off,   +2.3      0          +4.5   0          1     9,684
                             failed
+``17_release_2_1_check``    release,    +2.3      0          +4.5   0          0     9,684
+                            passed
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
 The sign-off figures of run ``13_release_2_0`` (rows ``hbin``) and of release 2.1's run
-``16_release_2_1`` (rows ``hbin_eco``, not signed off) are in ``signoff.csv``, written by ``signoff
-run --record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
+``17_release_2_1_check`` (rows ``hbin_eco``) are in ``signoff.csv``, written by ``signoff run
+--record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
 ``hbin_routed.png`` the routed layout of run ``13_release_2_0`` (cells, flops, macros, the M9
-supply straps and the pins; fill left out).
+supply straps and the pins; fill left out). ``hbin_eco_routed.png`` is release 2.1's routed layout
+of run ``17_release_2_1_check``, drawn the same way with the cells of both ECO stages in green.

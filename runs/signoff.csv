@@ -24,7 +24,7 @@ hbin_eco,excepted_endpoints,0
 hbin_eco,exceptions,2
 hbin_eco,hold_slack_ns,0.004475
 hbin_eco,period_ns,0.941
-hbin_eco,power_mw,92.8071
+hbin_eco,power_mw,92.807
 hbin_eco,setup_slack_ns,0.00228
 hbin_eco,synth_cells,61230
 hbin_eco,timed_endpoints,70450

@@ -11,7 +11,7 @@ banks and a four-macro record buffer.
 
 Release 2.0 cuts each mid bank's coalescer from 16 entries to 13, the depth that the reservation
 needs (specification, Reservation, and Occupancy proof), and derives the outline again at 53%
-utilization. Release 2.0 is the released design, tag `v2.0` on commit 90303f3. Its database was
+utilization. Release 2.0 is tag `v2.0` on commit 90303f3; release 2.1, below, is an ECO on its database. Its database was
 made by `make signoff` in run `13_release_2_0` and again, bit for bit, in run 14. The release check,
 `signoff run signoff/hbin.toml --release` from commit 90303f3 on that database, ended in
 
@@ -21,7 +21,7 @@ The lock comparison does not apply in a clone outside the project's tree, and `s
 `LOCK PASS` in the project's own tree. The project's own checks pass, every clock tree aim among
 them, and so does the hand-off check.
 
-## Release 2.1, not released
+## Release 2.1
 
 Release 2.1 sets bit 30 of every record (`dir`) to the depth direction that chose the record's far
 bound, so that a tile-list writer can merge far bounds without following configuration packets
@@ -30,17 +30,30 @@ low. The change is an ECO on release 2.0's routed database: the RTL and bench ch
 `eco/`, which make applies to copies, and `signoff/hbin_eco.toml` judges the result against the
 same locked limits, with release 2.0's database as its frozen start.
 
-Release 2.1 is not released, and the tag `v2.1` is not set: its sign-off run fails on one routing
-fault. The ECO stages now route only the nets that the change touches, with every other net held
-as it was, and make a database in which the sign-off command passes every check but routing: 104
-cells added, none moved or removed, 214 nets rerouted, setup +2.3 ps and hold +4.5 ps, and hold
-from the input ports raised from +1.1 ps to +9.4 ps (run `16_release_2_1`). The one fault is an
-M5 end-of-line spacing between the macro output that the change reads and a held wire, which the
-router does not check. `make signoff` has not yet run to its end from a clean clone with these
-stages.
+The ECO stages add 104 cells (the change's 58 cells with 10 flops, 2 repair buffers and 44 hold
+buffers at the input ports), move, remove and resize none, and reroute 215 nets, with every other
+net held as it was. Each route attempt is checked afterwards with the router's checker, which
+found the one M5 fault of run `16_release_2_1` and had it routed again. Hold from the input ports
+rises from +1.1 ps to +9.4 ps at FF in both modes.
 
-Figures of release 2.1's sign-off run in run `16_release_2_1` (commit 92d3b9b, not signed off),
-beside release 2.0's:
+Release 2.1 is the annotated tag `v2.1`. `make signoff` on a clean clone of commit b5051f1, into
+an empty build folder, ended with status 0 after 9,140 s (run `17_release_2_1_check`): `SIGNOFF
+PASS` on both configurations (27 checks passed for release 2.0, 28 for release 2.1), the own
+checks 5 of 5 on each database, the input hold check passing on release 2.1's and failing on
+release 2.0's as it must, and the hand-off check of both sets. In the project's tree, where the
+lock comparison applies, the release check of each configuration on the same databases ended in
+
+    SIGNOFF PASS hbin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbin_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 2.1's database (`build/eco/7_2_hold.odb`, copied into its hand-off set as `6_2_eco.odb`)
+has sha256 `cee4f2cd219ef03813a5a9ce637e1245a33c2157bb6f084cf9d301143b4eaf96`; release 2.0's is
+unchanged. `make picture-eco` draws the routed layout below, with the ECO's cells in green.
+
+![Release 2.1's routed layout, run 17_release_2_1_check](runs/hbin_eco_routed.png)
+
+Figures of release 2.1's sign-off run in run `17_release_2_1_check` (commit b5051f1), beside release
+2.0's (run `13_release_2_0`):
 
 | Target | Limit | Release 2.0 | Release 2.1 (ECO) |
 |---|---|---|---|
@@ -51,11 +64,11 @@ beside release 2.0's:
 | Clock insertion, skew, port register skew, SS (own check) | 300, 60, 30 ps | 273.2, 56.9, 20.5 ps | 273.3, 56.9, 20.0 ps |
 | Hold buffers (own check) | aim under 1,000 | 876 | 920 |
 | Cells placed, cell area | - | 62,438, 9,672.4 um2 | 62,542, 9,683.8 um2 |
-| Cells added, moved, nets rerouted (frozen check) | at most 198, 0, 356 | - | 104, 0, 214 |
+| Cells added, moved, nets rerouted (frozen check) | at most 198, 0, 356 | - | 104, 0, 215 |
 | Scan chains | 16 | 801 or 802 flops | 801 to 809 flops |
 | Power on the workload, TT (estimate) | - | 92.8 mW | 92.8 mW |
 | Static IR drop (estimate) | 2% per rail | 1.47% | 1.47% |
-| Routing, DRC, LVS | clean | clean | 1 routing fault (M5), DRC and LVS clean |
+| Routing, DRC, LVS | clean | clean | clean |
 
 ## Targets
 
@@ -128,6 +141,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make eco-bench-fails` | release 2.1's bench on release 2.0's RTL and on two mutants of the change, each of which must fail the direction run |
 | `make eco-release` | release 2.1's ECO stages on a copy of release 2.0's routed database (`build/eco/`), its GDS and reports |
 | `make eco-route-fails` | the ECO route's held-wiring comparison on a bad input (a held net whose wiring changed), on release 2.0's routed database; it must fail and name the net (50 s) |
+| `make eco-check-fails` | the check that ends each ECO route attempt, on a bad input (a checker marker between the one touched net and a held net), on release 2.0's routed database; it must report the fault (48 s) |
 | `make handoff-eco`, `make check-eco` | release 2.1's hand-off set, and the project's own checks with the input hold check on its database |
 | `make signoff` | release 2.0's flow to GDS and its hand-off set, then release 2.1's ECO stages and set, and for each release `signoff run` on its configuration, the project's own checks and the check of the hand-off set |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -179,14 +193,17 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
-- Release 2.1 is not signed off: one M5 end-of-line fault between a wire of the ECO and a held
-  wire (run `16_release_2_1`), and no `make signoff` from a clean clone with the current ECO
-  stages or `--release` run of its configuration.
-- The router does not check its wires' end-of-line rules, or cells' own shapes, against the wires
-  that the ECO stages hold; sign-off's routing and LVS checks found what it missed.
-- Margins are thin: setup +2.3 ps at SS and hold +1.1 ps at FF, both smaller than release 1.1's.
-  The hold path is the primitive bus into its port register, whose driver is the chip's, so a chip
-  that times the block flat may see less.
+- Release 2.1's scan chains hold 801 to 809 flops, since each new flop joins the chain of its
+  nearest register; the plan's balance within one flop holds for release 2.0 only.
+- The router does not check every rule of its wires, or cells' own shapes, against the wires that
+  the ECO stages hold. Nets beside new cells are not held, and each route attempt is checked
+  afterwards with the router's checker in a new session; that check covers only the parts of the
+  block that the touched wiring reaches, and it leaves to the router the markers among nets that
+  the router routed together.
+- Margins are thin: setup +2.3 ps at SS in both releases, and hold at FF +1.1 ps in release 2.0
+  and +4.5 ps in release 2.1. Release 2.1 holds every path from an input port at +9.38 ps or more;
+  release 2.0's primitive bus into its port register has +1.12 ps, and its driver is the chip's,
+  so a chip that times release 2.0 flat may see less.
 - The pin without access point that stopped the ECO stage's route in runs 04 and 08 was not traced
   to a cause in placement. The ECO stage routes the nets of such a pin again, up to twice.
 - Mutant 14 of the new draw (an insert that never finds its word's live entry) survives the mutant
@@ -197,6 +214,18 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 - No chip-level placement, routing or timing has read the hand-off set.
 
 ## Release notes
+
+Release 2.1 is the annotated tag `v2.1`, on the commit that records run `17_release_2_1_check`.
+Its database was made by the ECO stages of commit b5051f1 on release 2.0's routed database, in the
+working build and again in `make signoff` on a clean clone of that commit, bit for bit; both
+configurations passed their release checks in the project's tree (above). The commits after b5051f1
+change the layout picture script, the documents and the run records. Changes since release 2.0:
+
+| Change | Effect (run 13 to run 17) |
+|---|---|
+| Bit 30 of every record carries the depth direction in force (patches in `eco/`) | 58 cells and 10 flops by ECO, none of release 2.0's moved, removed or resized |
+| Hold buffers at the input ports in a second ECO stage | hold from the input ports +1.12 ps to +9.38 ps at FF, 44 buffers |
+| ECO route with every untouched net held, and each attempt checked with the router's checker | 215 nets rerouted, routing clean |
 
 Release 2.0 is the annotated tag `v2.0` on commit 90303f3. `make signoff` in run
 `13_release_2_0`, on a clean clone of commit 0135735, built the hand-off set from database
