@@ -527,6 +527,20 @@ proc eco_route_attempt {touched seen_boxes stage log attempt new_boxes new_names
   return [list $left $touched $seen_boxes $held_names]
 }
 
+# The dict (name to net) of the touched nets that a stage's file names.
+proc eco_touched_nets {touched_names} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "touched net $name is not in the design"
+    }
+    dict set touched $name $net
+  }
+  return $touched
+}
+
 # The check of an attempt that left no router marker, in a session of its own
 # (flow/eco_route_check.tcl) on the attempt's database: in the attempt's
 # session the checker saw the held nets as the router had read them, special,
@@ -539,14 +553,7 @@ proc eco_check_attempt {dir stage attempt} {
   source $dir/touched$attempt.tcl
   source $dir/held$attempt.tcl
   source $dir/new.tcl
-  set touched {}
-  foreach name $touched_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "touched net $name is not in the design"
-    }
-    dict set touched $name $net
-  }
+  set touched [eco_touched_nets $touched_names]
   set left [eco_check_faults $touched $held_names $new_names $stage $attempt]
   lassign [eco_release_for $left $seen_boxes "check fault"] released seen_boxes
   set count 0

@@ -12,14 +12,7 @@ set before [expr {$attempt - 1}]
 read_db $dir/attempt$before.odb
 source $dir/touched$before.tcl
 set block [ord::get_db_block]
-set touched {}
-foreach name $touched_names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "touched net $name is not in the design"
-  }
-  dict set touched $name $net
-}
+set touched [eco_touched_nets $touched_names]
 source $dir/new.tcl
 set new_boxes {}
 foreach name $new_names {
