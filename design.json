@@ -36,7 +36,8 @@
       "+test=clear_config",
       "+test=reset",
       "+test=malformed",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=direction"
     ]
   },
   "spec": "doc/spec.rst",

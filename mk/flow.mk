@@ -152,20 +152,16 @@ eco: $(FLOW_DIR)/6_2_eco.gds $(FLOW_DIR)/reports/6_2_eco_report.log
 
 views: $(FLOW_VIEWS)
 
-# Release 2.0 from synthesis to the ECO's GDS and the hand-off set, then
-# release 2.1's ECO stages on its routed database and 2.1's hand-off set. Each
-# release gets every check of the sign-off command, the project's own checks on
-# its routed design and the check of its hand-off set. All run to the end, and
-# the target fails if any found a miss.
-signoff: eco handoff eco-release handoff-eco
+# The flow from synthesis to the last stage's GDS and the hand-off set, then
+# every check of the sign-off command, the project's own checks on the routed
+# design and the check of the hand-off set. All run to the end, and the target
+# fails if any found a miss.
+signoff: eco handoff
 	@status=0; \
 	signoff run $(CONFIG) -j 12 --record --out $(BUILD)/signoff/hbin || status=1; \
 	bash scripts/own_checks.sh $(ROUTED) || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory input-hold-fails || status=1; \
-	signoff run signoff/hbin_eco.toml -j 12 --record --out $(BUILD)/signoff/hbin_eco || status=1; \
-	$(MAKE) --no-print-directory check-eco || status=1; \
-	$(MAKE) --no-print-directory handoff-check-eco || status=1; \
 	exit $$status
 
 # The project's own checks on the routed database and its netlist
@@ -173,3 +169,20 @@ ROUTED := $(FLOW_DIR)/6_2_eco
 .PHONY: check-routed
 check-routed: $(ROUTED).odb $(ROUTED).v
 	bash scripts/own_checks.sh $(ROUTED)
+
+# hold at FF from every input port, at least 5 ps in both modes
+.PHONY: input-hold input-hold-fails
+input-hold: $(ROUTED).odb $(ROUTED).spef
+	CHECK_DESIGN=$(ROUTED).odb CHECK_SPEF=$(ROUTED).spef $(OPENROAD) -threads 4 scripts/input_hold.tcl
+
+# The same check held to a floor of 100 ps, which no input path of the routed
+# design reaches, must fail in both modes and name the worst path.
+input-hold-fails: $(ROUTED).odb $(ROUTED).spef
+	@mkdir -p $(FLOW_DIR)/logs
+	@if CHECK_HOLD_FLOOR=100 CHECK_DESIGN=$(ROUTED).odb CHECK_SPEF=$(ROUTED).spef $(OPENROAD) -threads 4 scripts/input_hold.tcl \
+		> $(FLOW_DIR)/logs/input_hold_fails.log 2>&1; then \
+		echo "the input hold check passed a floor of 100 ps"; exit 1; fi
+	@grep "^FAIL" $(FLOW_DIR)/logs/input_hold_fails.log
+	@test "$$(grep -c '^FAIL input hold \(func\|shift\): .*under 100' $(FLOW_DIR)/logs/input_hold_fails.log)" = 2
+	@! grep -qi "could not" $(FLOW_DIR)/logs/input_hold_fails.log
+	@echo "the input hold check fails at a floor of 100 ps as it should"

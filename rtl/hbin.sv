@@ -238,6 +238,7 @@ module hbin
   logic [15:0][63:0]     bank_result;
   logic [3:0]            return_valid;
   logic [3:0][15:0]      return_far;
+  logic [3:0]            return_direction;
   logic [3:0][5:0]       return_tx;
   logic [3:0][5:0]       return_ty;
 
@@ -268,6 +269,7 @@ module hbin
       .coarse_result     (coarse_result[k]),
       .return_valid      (return_valid[k]),
       .return_far        (return_far[k]),
+      .return_direction  (return_direction[k]),
       .return_tx         (return_tx[k]),
       .return_ty         (return_ty[k])
     );
@@ -302,6 +304,7 @@ module hbin
     .record_level (record_level),
     .return_valid (return_valid),
     .return_far   (return_far),
+    .return_direction (return_direction),
     .return_tx    (return_tx),
     .return_ty    (return_ty),
     .rec_ready    (rec_ready),

@@ -26,6 +26,7 @@ module hbin_lane
   input  logic [31:0]      coarse_result,
   output logic             return_valid,
   output logic [15:0]      return_far,
+  output logic             return_direction,
   output logic [5:0]       return_tx,
   output logic [5:0]       return_ty
 );
@@ -119,6 +120,7 @@ module hbin_lane
 
   always_ff @(posedge clk) begin
     return_far <= last_tag.direction ? result[15:0] : result[31:16];
+    return_direction <= last_tag.direction;
     return_tx <= last_tag.tx;
     return_ty <= last_tag.ty;
   end

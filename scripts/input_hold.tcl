@@ -1,4 +1,7 @@
 set hold_floor 5.0
+if {[info exists ::env(CHECK_HOLD_FLOOR)]} {
+  set hold_floor $::env(CHECK_HOLD_FLOOR)
+}
 set session_seconds 900
 
 proc fail {text} {

@@ -2,7 +2,8 @@
 # The project's own checks on a routed design: floorplan and scan targets on
 # its database, scan shift through every chain of its netlist, the SLVT share,
 # a four-state run for unknown control outputs after reset, and the clock tree's
-# insertion delay, skew and hold buffers on the extracted wires. Every check
+# insertion delay, skew and hold buffers on the extracted wires, and hold from
+# every input port at FF. Every check
 # runs even after a miss, so that one run shows them all.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -38,6 +39,8 @@ step xcheck make --no-print-directory xcheck XCHECK_DESIGN="$design.v"
 step clock-tree env CHECK_DESIGN="$design.odb" CHECK_SPEF="$design.spef" \
     CHECK_LIMITS="insertion_ps 300 skew_ps 60 port_skew_ps 30 hold_buffers 1000" \
     openroad -exit -no_init -threads 4 scripts/clock_tree.tcl
+step input-hold env CHECK_DESIGN="$design.odb" CHECK_SPEF="$design.spef" \
+    openroad -exit -no_init -threads 4 scripts/input_hold.tcl
 
 if [ "$failed" -gt 0 ]; then
     echo "failed checks: ${failures[*]}"

@@ -29,12 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; functional mode holds scan_en at 0"
 
-# bits 39:30 of each of the four records are zero by the record format
+# bits 39:31 of each of the four records are zero by the record format
 # (interface specification, section Records)
 [[allow]]
 what = "constant_output"
-names = ["rec_data[30]", "rec_data[31]", "rec_data[32]", "rec_data[33]", "rec_data[34]", "rec_data[35]", "rec_data[36]", "rec_data[37]", "rec_data[38]", "rec_data[39]", "rec_data[94]", "rec_data[95]", "rec_data[96]", "rec_data[97]", "rec_data[98]", "rec_data[99]", "rec_data[100]", "rec_data[101]", "rec_data[102]", "rec_data[103]", "rec_data[158]", "rec_data[159]", "rec_data[160]", "rec_data[161]", "rec_data[162]", "rec_data[163]", "rec_data[164]", "rec_data[165]", "rec_data[166]", "rec_data[167]", "rec_data[222]", "rec_data[223]", "rec_data[224]", "rec_data[225]", "rec_data[226]", "rec_data[227]", "rec_data[228]", "rec_data[229]", "rec_data[230]", "rec_data[231]"]
-reason = "bits 39:30 of every record are defined as zero by the record format"
+names = ["rec_data[31]", "rec_data[32]", "rec_data[33]", "rec_data[34]", "rec_data[35]", "rec_data[36]", "rec_data[37]", "rec_data[38]", "rec_data[39]", "rec_data[95]", "rec_data[96]", "rec_data[97]", "rec_data[98]", "rec_data[99]", "rec_data[100]", "rec_data[101]", "rec_data[102]", "rec_data[103]", "rec_data[159]", "rec_data[160]", "rec_data[161]", "rec_data[162]", "rec_data[163]", "rec_data[164]", "rec_data[165]", "rec_data[166]", "rec_data[167]", "rec_data[223]", "rec_data[224]", "rec_data[225]", "rec_data[226]", "rec_data[227]", "rec_data[228]", "rec_data[229]", "rec_data[230]", "rec_data[231]"]
+reason = "bits 39:31 of every record are defined as zero by the record format"
 
 # prim_data bits 125:124 are ignored in a primitive (bits 125:120) and unused in
 # a configuration packet, whose opcode is bits 123:120 (interface

@@ -62,15 +62,21 @@ package hbin_ref_pkg;
 
   // record fields
 
-  function automatic logic [63:0] make_record(logic [23:0] id, int level, int ty, int tx, logic [15:0] far);
+  function automatic logic [63:0] make_record(logic [23:0] id, int level, int ty, int tx, logic [15:0] far,
+                                               logic direction);
     logic [63:0] record;
     record = '0;
     record[15:0] = far;
     record[21:16] = 6'(tx);
     record[27:22] = 6'(ty);
     record[29:28] = 2'(level);
+    record[30] = direction;
     record[63:40] = id;
     return record;
+  endfunction
+
+  function automatic logic record_direction(logic [63:0] record);
+    return record[30];
   endfunction
 
   function automatic int record_level(logic [63:0] record);
@@ -248,7 +254,7 @@ package hbin_ref_pkg;
               far_bound = direction ? bound_min[level][ty][tx] : bound_max[level][ty][tx];
               lane = (ty % 2) * 2 + tx % 2;
               set.valid[lane] = 1'b1;
-              set.data[lane] = make_record(id, level, ty, tx, far_bound);
+              set.data[lane] = make_record(id, level, ty, tx, far_bound, direction);
             end
           end
         end
