@@ -17,7 +17,7 @@
     "rtl/hbin.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "hbin_tb",

@@ -1,5 +1,5 @@
 set clock clk
-create_clock -name $clock -period 941 [get_ports clk]
+create_clock -name $clock -period 888 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks $clock]
 set_clock_uncertainty -hold 8 [get_clocks $clock]
 

@@ -5,7 +5,7 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(PROJECT_DIR)/constraints/hbin_func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = 888
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

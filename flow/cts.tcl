@@ -320,6 +320,8 @@ report_worst_slack -min
 # first percentile (median 0.0), so 10 ps covers the shift and the ECO stage
 # repairs the rest on extracted wires.
 repair_timing -setup -verbose
+source [file join [file dirname [info script]] input_hold.tcl]
+input_hold_margin 16
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement

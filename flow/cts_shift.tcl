@@ -14,6 +14,8 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -scenes fast -format end -group_path_count 20 -digits 1
 
+source [file join [file dirname [info script]] input_hold.tcl]
+input_hold_margin 16
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose

@@ -36,6 +36,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Paths from the input ports count as hold misses below 5 ps.
+source [file join [file dirname [info script]] input_hold.tcl]
+input_hold_margin 13
+report_worst_slack -min -digits 1
+
 # The design as routed, to find the nets that the repairs below touch
 proc net_pins {net} {
   set pins {}

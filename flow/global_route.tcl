@@ -34,6 +34,8 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -verbose
+source [file join [file dirname [info script]] input_hold.tcl]
+input_hold_margin 16
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_repaired.rpt

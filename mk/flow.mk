@@ -94,7 +94,7 @@ picture-routed: $(FLOW_DIR)/6_2_eco.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $< runs/hbin_routed.png
 
 # clock tree and routing
-FLOW_CORNERS := flow/corners.tcl $(FLOW_SDC)
+FLOW_CORNERS := flow/corners.tcl flow/input_hold.tcl $(FLOW_SDC)
 $(eval $(call flow_stage,4_1_cts,3_place.odb,cts.tcl,$(FLOW_CORNERS) flow/scan_order.tcl scripts/clock_tree.tcl))
 $(eval $(call flow_stage,4_cts,4_1_cts.odb,cts_shift.tcl,$(FLOW_CORNERS)))
 $(eval $(call flow_stage,5_1_grt,4_cts.odb,global_route.tcl,$(FLOW_CORNERS)))

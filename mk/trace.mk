@@ -1,6 +1,7 @@
 TRACE_BUILD ?= build/trace
-# the RTL of release 1.1 (tag v1.1), which the working RTL is held to
-TRACE_REF ?= 991994a
+# the RTL of release 2.1 (rtl/ of commit 805dc77, the change of tag v2.1 folded in),
+# which the working RTL is held to
+TRACE_REF ?= 805dc77
 TRACE_RTL = $(shell jq -r '.files[]' design.json)
 TRACE_BENCH = models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_R.v \
 	$(shell jq -r '.bench.files[]' design.json) tb/hbin_trace_tb.sv

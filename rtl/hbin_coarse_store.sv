@@ -57,25 +57,31 @@ module hbin_coarse_store (
   end
 
   // lane results, three cycles behind the update
+  // The tile is registered and read from the bound register in the next cycle,
+  // which by then holds this slot's widening, so the select stays off the
+  // widening path.
+  logic [3:0][4:0]  tile_stage_1;
   logic [3:0][31:0] lane_next;
-  logic [3:0][31:0] lane_stage_1;
   logic [3:0][31:0] lane_stage_2;
   logic [3:0][31:0] lane_stage_3;
+
+  always_ff @(posedge clk) begin
+    tile_stage_1 <= lane_tile;
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       lane_next[k] = '0;
       for (int i = 0; i < TILES; i++) begin
-        if (lane_reads(k, i) && lane_tile[k] == 5'(i)) begin
-          lane_next[k] = bound_next[i];
+        if (lane_reads(k, i) && tile_stage_1[k] == 5'(i)) begin
+          lane_next[k] = bound[i];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_stage_1 <= lane_next;
-    lane_stage_2 <= lane_stage_1;
+    lane_stage_2 <= lane_next;
     lane_stage_3 <= lane_stage_2;
     lane_bound <= lane_stage_3;
   end

@@ -45,7 +45,6 @@ module hbin_lane
   tag_t        tag_next;
   tag_t [3:0]  tag;
   logic [3:0]  tag_valid;
-  logic [31:0] result;
 
   always_ff @(posedge clk) begin
     rst_local_n <= rst_sync_n;
@@ -95,18 +94,55 @@ module hbin_lane
   end
 
   // return select
-  tag_t        last_tag;
-  logic [63:0] bank_word;
+  // The far bound's source is decoded one stage early into a one-hot select:
+  // 16 fields of the four fine words (bank, half, bound), then two of the mid
+  // result and two of the coarse result. The return register takes an AND-OR
+  // of the fields under the registered select.
+  localparam int SOURCES = 20;
+
+  // the half is decoded into the select one stage earlier
+  // verilator lint_off UNUSEDSIGNAL
+  tag_t                    last_tag;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [SOURCES-1:0]      select_next;
+  logic [SOURCES-1:0]      return_select;
+  logic [SOURCES-1:0][15:0] field;
+  logic [15:0]             far_next;
 
   assign last_tag = tag[3];
-  assign bank_word = bank_result[last_tag.bank];
 
   always_comb begin
-    case (last_tag.target)
-      TARGET_FINE: result = last_tag.half ? bank_word[63:32] : bank_word[31:0];
-      TARGET_MID: result = mid_result;
-      default: result = coarse_result;
+    logic far_field;
+    far_field = ~tag[2].direction;
+    select_next = '0;
+    case (tag[2].target)
+      TARGET_FINE: select_next[5'({tag[2].bank, tag[2].half, far_field})] = 1'b1;
+      TARGET_MID: select_next[16 + int'(far_field)] = 1'b1;
+      default: select_next[18 + int'(far_field)] = 1'b1;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    return_select <= select_next;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int f = 0; f < 4; f++) begin
+        field[4 * b + f] = bank_result[b][16 * f +: 16];
+      end
+    end
+    field[16] = mid_result[15:0];
+    field[17] = mid_result[31:16];
+    field[18] = coarse_result[15:0];
+    field[19] = coarse_result[31:16];
+  end
+
+  always_comb begin
+    far_next = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      far_next = far_next | (return_select[i] ? field[i] : 16'h0000);
+    end
   end
 
   // return register
@@ -119,7 +155,7 @@ module hbin_lane
   end
 
   always_ff @(posedge clk) begin
-    return_far <= last_tag.direction ? result[15:0] : result[31:16];
+    return_far <= far_next;
     return_direction <= last_tag.direction;
     return_tx <= last_tag.tx;
     return_ty <= last_tag.ty;

@@ -44,5 +44,11 @@ what = "unread_input"
 names = ["prim_data[124]", "prim_data[125]"]
 reason = "no packet kind defines these bits; the packet format says they are ignored"
 
+# the 1.125 GHz speed grade: the functional clock at 888 ps, under the
+# specification's ceiling of 941 ps
+[[goal]]
+figure = "period_ns"
+max = 0.888
+
 [power]
 workload = "test=workload"
