@@ -42,7 +42,13 @@ proc faster_master {master} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
 }
 
+# The swap aims 2 ps above zero (in ps, as the reports give it), since sign-off reads the same wires in a
+# session of its own and its last slack has differed from this stage's by a
+# fraction of a picosecond.
+set setup_target 2.0
+
 proc swap_for_setup {} {
+  global setup_target
   set block [ord::get_db_block]
   set clock_nets {}
   foreach net [$block getNets] {
@@ -53,12 +59,12 @@ proc swap_for_setup {} {
   set swapped 0
   set taken_back 0
   for {set pass 1} {$pass <= 8} {incr pass} {
-    if {[sta::worst_slack_cmd max] >= 0} {
+    if {[sta::worst_slack_cmd max] * 1e12 >= $setup_target} {
       break
     }
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max 0 -sort_by_slack] {
+        -slack_max $setup_target -sort_by_slack] {
       foreach pin [[$path_end path] pins] {
         # ports have no instance
         if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL"} {
