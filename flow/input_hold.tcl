@@ -18,9 +18,14 @@ proc input_hold_margin {uncertainty} {
     }
   }
 
-  # names first, since a later search frees the path ends
+  # Only registers whose hold slack from a port is at most 30 ps get the extra
+  # uncertainty, since it holds for every path into them.
+  # In the shift mode scan enable reaches every flop, and all of them took the
+  # extra margin in a first run, with 488 hold buffers on paths between flops.
+  # Names are taken first, since a later search frees the path ends.
   set registers {}
-  foreach path_end [find_timing_paths -path_delay min -from $ports -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -from $ports -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max 30] {
     dict set registers [file dirname [get_full_name [$path_end pin]]] 1
   }
   set clock_pins {}
@@ -31,7 +36,8 @@ proc input_hold_margin {uncertainty} {
     }
   }
   if {![llength $clock_pins]} {
-    error "no register behind the input ports"
+    puts "input hold uncertainty: no register within 30 ps of a hold miss from [llength $ports] input ports"
+    return
   }
   set_clock_uncertainty -hold $uncertainty $clock_pins
   puts "input hold uncertainty: $uncertainty ps at [llength $clock_pins] registers behind [llength $ports] input ports"
