@@ -344,3 +344,46 @@ valid record follows the rule, and no fault was found in the design. The finding
        such a lane already is in release 2.0, and the change is described for valid lanes only. No
        gate was added.
      - the bench compares valid lanes only
+
+Review of the 888 ps change
+---------------------------
+
+The changes of release 3.0 were reviewed from the requirements, the specification and the change
+plan with its RTL difference: the coarse store's lane read moved behind the bound register, the
+lane return's field select decoded one stage early, and a placement area for each coalescer. The
+cases worked were a record's cycle count through every changed stage at levels 0 and 2,
+back-to-back updates to one tile at levels 0 and 2, a coalescer insert that meets a live entry of
+its own word and an insert at the occupancy proof's highest occupancy of 11 live entries, a reset
+in mid-traffic and an access in the first cycle after it, a bank clear right before and right
+after a level-2 primitive, a direction change between two primitives on one tile, and ``rec_ready``
+low for 128 primitives and then high. The review also compared the changed lane and coarse store
+with release 2.1's by k-induction on a miter (the lane's outputs equal from the seventh cycle after
+power-up, the coarse store's lane results equal for every slot read out of reset and clear, each
+proof failing on a copy with a planted fault), ran the occupancy proof on the changed RTL, and ran
+the bench's port traces of both RTL versions. No fault was found in the design. The findings were
+a lint warning and the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 35 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The one-hot select of the lane return was indexed by a 4-bit concatenation into a 20-bit
+       vector, which Verilator reports as a width expansion. The index is at most 15, so the
+       select was right.
+     - low (lint)
+     - The index is cast to 5 bits.
+     - ``verilator --lint-only -Wall`` on the RTL gives no warning
+   * - 19
+     - The specification said the coarse store delays a lane's bound through "two more
+       registers" after the select and described the lane return's fields as "the four halves'
+       near and far bounds". The lane's bound passes three result registers (edges 3, 4 and 5),
+       and the fields are ``z_min`` and ``z_max`` of both halves of each of four fine words.
+     - low (text)
+     - The Pipeline section gives the three registers and the 16 fine fields.
+     - ``make trace-compare`` (records and refused cycles equal to release 2.1's on every run)

@@ -68,8 +68,8 @@ clock pin of one register near the mean clock arrival of the block, which they n
 Clock
 -----
 
-``clk`` is the only clock. It runs at 941 ps in the functional mode and at 5 ns (200 MHz) in scan
-shift, on the same pin at the centre of the north edge. The block has 19 clock gates of its own,
+``clk`` is the only clock. It runs at 888 ps (the 1.125 GHz grade) in the functional mode and at
+5 ns (200 MHz) in scan shift, on the same pin at the centre of the north edge. The block has 19 clock gates of its own,
 with their test enable from ``scan_en``, and the chip adds none.
 
 The chip balances its tree to the ``clk`` pin of each copy with the insertion delay of the block.

@@ -12,7 +12,7 @@ Ports
 ================ ===== ======= ==================================================================
 Port             Dir   Width   Function
 ================ ===== ======= ==================================================================
-``clk``          in    1       clock, 941 ps in functional mode, 5 ns in scan shift
+``clk``          in    1       clock, 888 ps in functional mode, 5 ns in scan shift
 ``rst_n``        in    1       synchronous reset, active low
 ``prim_valid``   in    1       a packet is offered on ``prim_data``
 ``prim_data``    in    128     primitive or configuration packet

@@ -4,7 +4,7 @@ Hierarchical binning unit
 The hierarchical binning unit ``hbin`` keeps a conservative depth bound for every tile of its
 2048 x 2048-pixel region at four tile levels, and sends one append record for every tile update to
 the tile-list writer. A GPU carries eight of these units, one per raster engine. The unit is one flat
-block in ASAP7 with one clock at 941 ps (1.0625 GHz), 22 fakeregfile macros and about 64,000
+block in ASAP7 with one clock at 888 ps (1.125 GHz), 22 fakeregfile macros and about 64,000
 standard cells. The ports, packet and record formats, handshakes and the reset sequence are given in
 the interface specification (Interface). This document covers the design behind them.
 
@@ -71,8 +71,16 @@ Edge   Stage                                                                   P
 
 The round trip R from the lane request register to the lane return register is four cycles for
 every fine bank, both mid banks and the coarse store, so the nominal record latency is eight cycles.
-The coarse store widens its flops at edge 2 and delays each lane's result through three registers
-to match the banks.
+The coarse store widens its flops at edge 2 and registers each lane's tile number. One cycle later it
+selects the lane's bound from its flops, which by then hold the widening of the lane's own slot, and
+passes it through three result registers (edges 3, 4 and 5) to match the banks. Reading after the flops keeps the
+17-way select off the widening path from the stage-1 register.
+
+The lane return register takes the far bound from one of 20 16-bit fields: ``z_min`` and ``z_max``
+of both halves of each of the lane's four fine words (16 fields), and the two bounds of the mid and
+of the coarse result. The field
+is decoded from the lane's tag one stage early (target, bank, half and depth direction) into a
+registered one-hot select, so the return register sees an AND-OR of the fields behind a register.
 
 A split level-1 primitive is detected in stage 1. The stage-1 register holds it for its second
 column, and a packet accepted right behind it waits in a register of its own, so that the issue
@@ -283,7 +291,7 @@ Clocks, clock gates and scan
 ====== ============= ========= =============================
 Mode   SDC clock     Period    Case analysis
 ====== ============= ========= =============================
-func   ``clk``       941 ps    ``scan_en`` = 0
+func   ``clk``       888 ps    ``scan_en`` = 0
 shift  ``scan_clk``  5 ns      ``rst_n`` = 1, ``scan_en`` free
 ====== ============= ========= =============================
 
@@ -424,24 +432,24 @@ Timing
 ~~~~~~
 
 All stages are budgeted at SS, 0.63 V, 100 C, with 5% derates on cells and nets and 10% on the
-macros, whose views are typical only. Of the 941 ps period, 28 ps is setup uncertainty, which leaves
-913 ps.
+macros, whose views are typical only. Of the 888 ps period, 28 ps is setup uncertainty, which leaves
+860 ps. Release 2.1 and earlier ran at 941 ps with 913 ps left, so every stage below lost 53 ps.
 
 ================================ ============================================================
 Path                             Budget
 ================================ ============================================================
 macro read to read data register 240 ps of the macro (218 ps plus 10%), no logic
-merge to macro write port        913 - 55 (macro setup with derate) - about 50 (early macro
-                                 clock) = about 808 ps for forwarding select, two 16-bit
+merge to macro write port        860 - 55 (macro setup with derate) - about 50 (early macro
+                                 clock) = about 755 ps for forwarding select, two 16-bit
                                  compares and a select
-lane request to macro            913 - 55 - 50 = about 808 ps of wire, up to 60 um (fine) or
+lane request to macro            860 - 55 - 50 = about 755 ps of wire, up to 60 um (fine) or
                                  110 um (mid)
 issue to lane, lane to egress    one register stage each, up to 170 um
-primitive bus to ingress         913 - 420 = 493 ps, one register and no logic, except the
+primitive bus to ingress         860 - 420 = 440 ps, one register and no logic, except the
                                  packet-kind decode into ``prim_ready``
-``prim_ready``                   913 - 380 = 533 ps from the register to the port
-record lanes                     913 - 470 = 443 ps from the output register to the port
-``rec_ready``                    913 - 430 = 483 ps into the output and skid load enables
+``prim_ready``                   860 - 380 = 480 ps from the register to the port
+record lanes                     860 - 470 = 390 ps from the output register to the port
+``rec_ready``                    860 - 430 = 430 ps into the output and skid load enables
 ================================ ============================================================
 
 Port budgets count from the mean clock arrival at the registers. Minimum port delays are 0.

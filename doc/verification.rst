@@ -10,9 +10,10 @@ reads no internal signal of the design.
 Testbench
 ---------
 
-The clock period is taken from the plusarg ``+period_ns`` (0.941 ns by default). Inputs are driven on
-the falling edge of ``clk`` and the ports are sampled on the rising edge, so every transfer is seen
-exactly as the block sees it. ``scan_en`` and ``scan_in`` are held at 0. Every run starts with
+The clock period is taken from the plusarg ``+period_ns`` (0.941 ns by default). ``make sim`` passes
+the functional period of design.json, 0.888 ns. Inputs are driven on the falling edge of ``clk``
+and the ports are sampled on the rising edge, so every transfer is seen exactly as the block sees
+it. ``scan_en`` and ``scan_in`` are held at 0. Every run starts with
 ``rst_n`` low for six cycles, and its first packet is offered at the first edge at which the block can
 accept it after reset.
 
@@ -493,19 +494,19 @@ to a scratch copy of the RTL, with the RTL assertions off as in the mutant check
 register starting at zero and at one, and it failed with each mutant it was meant for and passed
 without. Gate-level runs have not been made.
 
-Release 2.1 bench
------------------
+Direction run
+-------------
 
-Release 2.1 is tested with a patched copy of the testbench and reference model (``eco/tb.patch``),
-which ``make eco-source`` applies beside the RTL patch. The frozen bench stays the one of release
-2.0. The model gives bit 30 of each record the direction in force when its primitive was accepted.
-The bench compares bits 39:31 with the model's zeros as before, and checks bit 30 of every valid
-lane on its own, naming the path that the set took (bypass or record buffer). It works that path out
-from the ports, from the number of earlier sets still waiting when the set reaches the egress stage.
-Every run prints the counts of direction 0 and 1 records by path and for the held first column.
+Release 2.1 added bit 30 of each record, the direction in force when the record's primitive was
+accepted, and the bench and reference model of ``tb/`` check it. The bench compares bits 39:31 with
+the model's zeros, and checks bit 30 of every valid lane on its own, naming the path that the set
+took (bypass or record buffer). It works that path out from the ports, from the number of earlier
+sets still waiting when the set reaches the egress stage. Every run prints the counts of direction
+0 and 1 records by path and for the held first column.
 
 The twelfth run, ``+test=direction``, applies direction changes around primitives and checks that
-each of its cases happened at least as often as the table gives, with seed 1.
+each of its cases happened at least as often as the table gives, with seed 1 (counts of the
+present RTL, the same as release 2.1's).
 
 ==================================================== =========== ==========
 Case                                                 Count       Minimum
@@ -521,20 +522,39 @@ first primitive after a reset from direction 1       8           4
 direction packet accepted at edge r + 1 of a reset   8           4
 ==================================================== =========== ==========
 
-All 12 runs pass on the patched RTL in under 1 s together, and ``signoff run signoff/hbin_eco.toml
---only lock,design,bench`` passes. ``make eco-bench-fails``, on every landing, builds the patched bench
-around three bad copies of the RTL and requires the direction run to fail on each with its bit-30 message: release
-2.0's RTL, whose bit 30 is always low (537 errors, one for each direction 1 record), a held first
-column that drops its direction (24 errors) and a record buffer that drops bit 30 (391 errors).
+When the change was made, as an ECO on release 2.0, the direction run was seen to fail on three bad
+copies of the RTL with its bit-30 message: release 2.0's RTL, whose bit 30 is always low (537
+errors, one for each direction 1 record), a held first column that drops its direction (24 errors)
+and a record buffer that drops bit 30 (391 errors). Those copies were patches of release 2.0's RTL
+and are kept with tag v2.1. On the present RTL the mutant check stands for them.
 
 A held column that takes the live lane's direction in place of the held one is not a useful
 mutant. The stage-1 register holds the same slot while the second column issues, so the live lane
 carries the same direction as the held register, and no bench can tell them apart.
 
-Under the release 2.1 configuration the coverage and mutant checks give 99.6% of lines and 99.5% of
-branches, and 28 of 30 and 18 of 20 mutants caught, with the survivors 14, 27, 99 and 106 of release
-2.0's draw (``signoff run signoff/hbin_eco.toml --only coverage,mutants`` on commit 6abe0e0). No
-mutant of that draw falls in the new logic, whose faults the three bad copies above stand for.
+On release 3.0's RTL the sign-off command's coverage check gives 99.6% of lines (550 of 552) and
+99.5% of branches (213 of 214), and its mutant check catches 28 of 30 mutants and 18 of 20 in
+control logic (``signoff run signoff/hbin.toml --only lock,design,bench,coverage,mutants``, with
+the coarse store and lane return of release 3.0 before the lint cast of the return select). The
+four survivors are the faults that the rule checks' failure tests plant, and each of those tests
+runs on every landing:
+
+========= ===================================================== =================================
+Survivor  Fault                                                 Caught by (failure test)
+========= ===================================================== =================================
+14        mid bank 0's coalescer never finds the live entry of  coalescer rule check
+          an insert's word                                      (``coalescer_no_merge.sed``)
+26        lane 3's ``tag_valid`` left out of reset              reset rule check
+                                                                (``reset_missing.sed``)
+99        fine bank 10's clock gate enable stuck high           clock gate check
+                                                                (``gate_always_open.sed``, every
+                                                                bank's enable)
+106       ``level_select.prop_slot_valid`` left out of reset    reset rule check
+                                                                (``reset_missing.sed``)
+========= ===================================================== =================================
+
+The bench reads only the ports, and none of these faults changes a record or a refused cycle, so
+the rule checks are their tests. The sign-off command does not run them.
 
 Checks of the layout
 --------------------

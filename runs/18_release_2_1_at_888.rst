@@ -12,9 +12,10 @@ into a class by the names of its start and end. The shift mode, at 5 ns, has no 
 Classes
 -------
 
-Worst setup -50.7 ps, 489 failing endpoints. The launch clock is the late arrival at the
-launching register's clock pin, and the capture clock is the early arrival at the capturing one,
-both with their 5% derates and before the reconvergence credit (15 to 19 ps on these paths).
+Worst setup -50.7 ps, 489 failing endpoints, total negative slack -6,320.9 ps. The launch clock is
+the late arrival at the launching register's clock pin, and the capture clock is the early arrival
+at the capturing one, both with their 5% derates and before the reconvergence credit (15 to 19 ps
+on these paths).
 
 =============== ========= ======== ======== ======== ================================================
 Class           Endpoints Worst    Launch   Capture  Worst path

@@ -22,7 +22,10 @@ count after the functional stage, of which the unchanged database gives 68. Run 
 sign-off run; its DRC column is that run's count of routing faults. Run 17 is release 2.1's ECO
 stages at commit b5051f1, with each route attempt checked afterwards, on a build of release 2.0 and
 again in ``make signoff`` on a clean clone; its verdict is the release check of the ECO
-configuration on that database.
+configuration on that database. Run 18 is release 2.1's routed database of run 17 timed at 888 ps
+by STA alone, with the two placement trials of release 3.0's first flow on one floorplan; its hold
+column is run 17's. Run 19 is release 3.0's first flow in the working build, and run 20 is ``make
+signoff`` at 888 ps on a clean clone into an empty build folder.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
@@ -62,6 +65,13 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             failed
 ``17_release_2_1_check``    release,    +2.3      0          +4.5   0          0     9,684
                             passed
+``18_release_2_1_at_888``   STA of      -50.7     -6,321     +4.5   -          -     9,684
+                            run 17
+``19_first_888``            sign-off,   +5.2      0          +5.9   0          0     9,538
+                            passed,
+                            own check
+                            failed
+RUN20_ROW
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
 The sign-off figures of run ``13_release_2_0`` (rows ``hbin``) and of release 2.1's run
