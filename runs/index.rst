@@ -30,7 +30,7 @@ signoff`` at 888 ps on a clean clone into an empty build folder.
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
 on extracted wires with propagated clocks. Area is the design area that OpenROAD reports less the
-6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09, 11 and 13 it is the
+6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09, 11, 13, 19 and 20 it is the
 sign-off command's cell area. DRC is the sign-off command's count.
 
 =========================== =========== ========= ========== ====== ========== ===== ==========
@@ -71,12 +71,12 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             passed,
                             own check
                             failed
-RUN20_ROW
+``20_release_3_0``          release,    +2.8      0          +4.5   0          0     9,505
+                            passed
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
-The sign-off figures of run ``13_release_2_0`` (rows ``hbin``) and of release 2.1's run
-``17_release_2_1_check`` (rows ``hbin_eco``) are in ``signoff.csv``, written by ``signoff run
+The sign-off figures of run ``20_release_3_0`` are in ``signoff.csv``, written by ``signoff run
 --record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
-``hbin_routed.png`` the routed layout of run ``13_release_2_0`` (cells, flops, macros, the M9
+``hbin_routed.png`` the routed layout of run ``20_release_3_0`` (cells, flops, macros, the M9
 supply straps and the pins; fill left out). ``hbin_eco_routed.png`` is release 2.1's routed layout
 of run ``17_release_2_1_check``, drawn the same way with the cells of both ECO stages in green.

@@ -4,119 +4,54 @@
 conservative depth bound for every tile of a 2048 x 2048-pixel region at four tile levels (32, 128
 and 512 px, and the whole region), takes one primitive per cycle on a 128-bit valid/ready bus and
 sends up to four 64-bit append records per cycle to the tile-list writer. It is one flat block in
-ASAP7 at 1.0625 GHz (941 ps) with 22 fakeregfile macros: 16 fine-level bound banks, two mid-level
-banks and a four-macro record buffer.
+ASAP7 with 22 fakeregfile macros: 16 fine-level bound banks, two mid-level banks and a four-macro
+record buffer. Release 3.0 is the 1.125 GHz speed grade (888 ps), built again from RTL with release
+2.1's function on release 2.1's outline and pins. A part that meets 888 ps also meets the 941 ps
+of the specification's ceiling, so release 3.0 replaces release 2.1.
 
-![Routed layout, run 13_release_2_0](runs/hbin_routed.png)
+![Release 3.0's routed layout, run 20_release_3_0](runs/hbin_routed.png)
 
-Release 2.0 cuts each mid bank's coalescer from 16 entries to 13, the depth that the reservation
-needs (specification, Reservation, and Occupancy proof), and derives the outline again at 53%
-utilization. Release 2.0 is tag `v2.0` on commit 90303f3; release 2.1, below, is an ECO on its database. Its database was
-made by `make signoff` in run `13_release_2_0` and again, bit for bit, in run 14. The release check,
-`signoff run signoff/hbin.toml --release` from commit 90303f3 on that database, ended in
-
-    SIGNOFF PASS hbin: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-The lock comparison does not apply in a clone outside the project's tree, and `signoff lock` gave
-`LOCK PASS` in the project's own tree. The project's own checks pass, every clock tree aim among
-them, and so does the hand-off check.
-
-## Release 2.1
-
-Release 2.1 sets bit 30 of every record (`dir`) to the depth direction that chose the record's far
-bound, so that a tile-list writer can merge far bounds without following configuration packets
-(interface specification, Records). Nothing else on valid lanes changes. Release 2.0 drives the bit
-low. The change is an ECO on release 2.0's routed database: the RTL and bench changes are patches in
-`eco/`, which make applies to copies, and `signoff/hbin_eco.toml` judges the result against the
-same locked limits, with release 2.0's database as its frozen start.
-
-The ECO stages add 104 cells (the change's 58 cells with 10 flops, 2 repair buffers and 44 hold
-buffers at the input ports), move, remove and resize none, and reroute 215 nets, with every other
-net held as it was. Each route attempt is checked afterwards with the router's checker, which
-found the one M5 fault of run `16_release_2_1` and had it routed again. Hold from the input ports
-rises from +1.1 ps to +9.4 ps at FF in both modes.
-
-Release 2.1 is the annotated tag `v2.1`. `make signoff` on a clean clone of commit b5051f1, into
-an empty build folder, ended with status 0 after 9,140 s (run `17_release_2_1_check`): `SIGNOFF
-PASS` on both configurations (27 checks passed for release 2.0, 28 for release 2.1), the own
-checks 5 of 5 on each database, the input hold check passing on release 2.1's and failing on
-release 2.0's as it must, and the hand-off check of both sets. In the project's tree, where the
-lock comparison applies, the release check of each configuration on the same databases ended in
+`make signoff` on a clean clone of commit 04c4400, into an empty build folder, built release 3.0 to
+GDS and its hand-off set (run `20_release_3_0`; the run was stopped once after its detailed route
+and resumed, as its record says). It ended with status 0: `SIGNOFF PASS` from the sign-off command
+(27 checks passed), the project's own checks 6 of 6, the hand-off check, and the input hold
+check's failure test. In the project's tree, on that database, the release check ended in
 
     SIGNOFF PASS hbin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS hbin_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 2.1's database (`build/eco/7_2_hold.odb`, copied into its hand-off set as `6_2_eco.odb`)
-has sha256 `cee4f2cd219ef03813a5a9ce637e1245a33c2157bb6f084cf9d301143b4eaf96`; release 2.0's is
-unchanged. `make picture-eco` draws the routed layout below, with the ECO's cells in green.
-
-![Release 2.1's routed layout, run 17_release_2_1_check](runs/hbin_eco_routed.png)
-
-Figures of release 2.1's sign-off run in run `17_release_2_1_check` (commit b5051f1), beside release
-2.0's (run `13_release_2_0`):
-
-| Target | Limit | Release 2.0 | Release 2.1 (ECO) |
-|---|---|---|---|
-| Clock, SS, setup slack, functional and shift | 941 ps | +2.3 ps, +1,028.3 ps | +2.3 ps, +1,028.1 ps |
-| Hold, FF, both modes | no negative slack | +1.1 ps | +4.5 ps |
-| Hold from every input port, FF, both modes | at least 5 ps (release 2.1) | +1.12 ps | +9.38 ps |
-| Clock pin slew, TT | at most 60 ps | 42.4 ps | 47.6 ps |
-| Clock insertion, skew, port register skew, SS (own check) | 300, 60, 30 ps | 273.2, 56.9, 20.5 ps | 273.3, 56.9, 20.0 ps |
-| Hold buffers (own check) | aim under 1,000 | 876 | 920 |
-| Cells placed, cell area | - | 62,438, 9,672.4 um2 | 62,542, 9,683.8 um2 |
-| Cells added, moved, nets rerouted (frozen check) | at most 198, 0, 356 | - | 104, 0, 215 |
-| Scan chains | 16 | 801 or 802 flops | 801 to 809 flops |
-| Power on the workload, TT (estimate) | - | 92.8 mW | 92.8 mW |
-| Static IR drop (estimate) | 2% per rail | 1.47% | 1.47% |
-| Routing, DRC, LVS | clean | clean | clean |
+Release 3.0's database has sha256
+`ec1a28a0a79f99a3f2ed5a5d26e4948318ff61d4817bea17d76e7e2a96674167`. The release check ran from commit 9e4c4c8, whose
+`runs/signoff.csv` holds run 20's figures, in 810 s on 12 cores, with the lock comparison (3 of 3)
+and the record check (17 of 17) among its passes. Release 3.0 is the annotated tag `v3.0`, on the
+commit that records run 20.
 
 ## Targets
 
-Figures of run `13_release_2_0` (`make signoff` on a clean clone of commit 0135735, into an empty
-build folder, 77 minutes). Power, IR drop and the paths through the macros rest on the macros'
-typical-only views and are estimates.
+Figures of run `20_release_3_0`, beside release 2.1's (run `17_release_2_1_check` at 941 ps, and its
+database timed at 888 ps in run `18_release_2_1_at_888`). Power, IR drop and the paths through the
+macros rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 941 ps | setup slack +2.3 ps in functional mode, +1,028.3 ps in shift | sign-off |
-| Hold, FF, both modes | no negative slack | +1.1 ps | sign-off |
-| Port budgets | locked budgets in both modes | met; port register skew 14.4 ps (bar 47 ps) | sign-off |
-| Clock pin slew, TT | at most 60 ps | 42.4 ps | sign-off |
-| Clock insertion, SS | aim 300 ps to the last register | 273.2 ps (mean arrival 233.0 ps) | own clock tree check, sign-off |
-| Clock skew, SS | aim 60 ps | 56.9 ps (sign-off's figure 53.1 ps) | own clock tree check, sign-off |
-| Port register skew, SS | aim 30 ps | 20.5 ps | own clock tree check |
-| Hold buffers | aim under 1,000 | 876 | own clock tree check |
-| Sustained rate | at least 0.9 primitives per cycle | 0.973 | bench `+test=workload` |
-| Record latency | at most 10 cycles | 10 | bench `+test=workload` |
-| Bank round trip, spread over banks | at most 6 cycles, equal | 4 cycles (RTL assertion), spread 0 | bench `+test=workload` |
-| Die | 1.5:1, 31,500 to 31,800 um2 | 217.890 x 145.260 um, 31,650.7 um2 | sign-off goal, floorplan check |
-| Utilization, routed | 53% | 52.9% | sign-off, floorplan check |
-| SLVT share | at most 35% of cells | 11.8% | own check |
-| Cells | about 50,000 planned | 61,224 synthesized, 62,438 placed after routing | sign-off |
-| Power on the workload, TT | - | 92.8 mW (macros 68.2 mW, leakage 2.9 mW) | sign-off |
-| Static IR drop | 2% per rail | VDD 1.47% (10.3 mV), VSS 1.42% (9.92 mV) | sign-off |
-| DRC and LVS | clean | 0 router markers, 0 DRC; LVS by trace (the kit has no deck) | sign-off, router report |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% of 30, 90% of 20 in control logic | sign-off |
-
-Against release 1.1 (run `11_slvt_gates`, the same flow on the 16-entry RTL and its outline):
-
-| Figure | Release 1.1 | Release 2.0 |
-|---|---|---|
-| Cells, synthesized | 63,765 | 61,224 |
-| Cells, placed after routing | 65,968 | 62,438 |
-| Cell area, routed (taps in, fill out) | 10,160.0 um2 | 9,672.4 um2 |
-| Die | 223.560 x 149.040 um, 33,319.4 um2 | 217.890 x 145.260 um, 31,650.7 um2 |
-| Core | 219.240 x 144.720 um, 31,728.4 um2 | 213.570 x 140.940 um, 30,100.6 um2 |
-| Utilization, routed | 51.7% | 52.9% |
-| Power on the workload, TT | 94.3 mW | 92.8 mW |
-| Leakage, TT | 2.95 mW | 2.95 mW |
-| Setup, SS, functional and shift | +5.6 ps, +829.7 ps | +2.3 ps, +1,028.3 ps |
-| Hold, FF, functional and shift | +5.0 ps, +5.0 ps | +1.1 ps, +1.1 ps |
-| Hold buffers | 1,048 | 876 |
-| Clock insertion and skew, SS (own check) | 282.2 ps, 53.4 ps | 273.2 ps, 56.9 ps |
-| Static IR drop, VDD and VSS | 1.39%, 1.41% | 1.47%, 1.42% |
-| Detailed route | 38.0 min, 26.1 GB | 35.4 min, 24.9 GB |
+| Target | Limit | Release 3.0 (run 20) | Release 2.1 | Source |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, setup slack | 888 ps (the grade), ceiling 941 ps | +2.8 ps functional, +1,067.0 ps shift | -50.7 ps at 888 ps (489 endpoints), +2.3 ps at 941 ps | sign-off |
+| Hold, FF, both modes | no negative slack | +4.5 ps | +4.5 ps | sign-off |
+| Hold from every input port, FF, both modes | at least 5 ps | +7.42 ps | +9.38 ps | own input hold check |
+| Port budgets | locked budgets in both modes | met; port register skew 13.2 ps at SS (bar 44.4 ps) | met | sign-off |
+| Clock pin slew, TT | at most 60 ps | 40.1 ps | 47.6 ps | sign-off |
+| Clock insertion, skew, port register skew, SS | aims 300, 60, 30 ps | 274.3, 39.9, 15.6 ps | 273.3, 56.9, 20.0 ps | own clock tree check |
+| Hold buffers | aim under 1,000 | 926 | 920 | own clock tree check |
+| Sustained rate | at least 0.9 primitives per cycle | 0.973 | 0.973 | bench `+test=workload` |
+| Record latency | at most 10 cycles | 10 | 10 | bench `+test=workload` |
+| Bank round trip, spread over banks | at most 6 cycles, equal | 4 cycles (RTL assertion), spread 0 | the same | bench `+test=workload` |
+| Die | 1.5:1, 31,500 to 31,800 um2 | 217.890 x 145.260 um, 31,650.7 um2, pins as release 2.1 | the same | sign-off goal, floorplan check |
+| Utilization, routed | 53% | 52.4% | 52.9% | sign-off, floorplan check |
+| SLVT share | at most 35% of cells | 12.5% | 11.8% | own check |
+| Cells | about 50,000 planned | 58,482 synthesized, 60,467 placed | 61,230, 62,542 | sign-off |
+| Power on the workload, TT | - | 95.7 mW at 888 ps (macros 70.3 mW, leakage 2.95 mW) | 92.8 mW at 941 ps | sign-off |
+| Static IR drop | 2% per rail | VDD 1.55%, VSS 1.49% | 1.47%, 1.42% | sign-off |
+| DRC and LVS | clean | 0 router markers, 0 DRC; LVS by trace (the kit has no deck) | clean | sign-off, router report |
+| Coverage | 90% of lines and branches | 99.6% and 99.5% | 99.6% and 99.5% | sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% of 30, 90% of 20 in control logic | the same | sign-off |
 
 ## Building
 
@@ -131,49 +66,41 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make reset-check` | the reset rule on 154 internal registers, from the same top and build |
 | `make coalescer-check` | the coalescer rule (no two live entries of one word), from the same top and build |
 | `make prove` | the occupancy proof of the coalescer reservation (SymbiYosys, about 12 s) |
-| `make trace-compare` | every bench run on the working RTL and on release 1.1's, with the same refused cycles and records required |
+| `make trace-compare` | every bench run on the working RTL and on release 2.1's, with the same refused cycles and records required |
 | `make model` | the Murphi models of the propagation unit (needs the Debian package `rumur`; both pass, 42 s and 215 s on four threads) |
 | `make place` | synthesis, floorplan and global placement into `build/hbin/` |
 | `make route` | clock tree, hold repair in both modes, global and detailed routing |
-| `make eco` | fill and extraction (`final`), the two ECO stages on the routed database, GDS, timing and power reports |
+| `make eco` | fill and extraction (`final`), the two repair stages on the routed database (`6_1_eco`, `6_2_eco`), GDS, timing and power reports |
+| `make input-hold`, `make input-hold-fails` | hold at FF from every input port on the routed database, at least 5 ps in both modes, and the same check held to 100 ps, which must fail |
 | `make handoff` | the hand-off set in `build/hbin/handoff/` (below) |
-| `make eco-source` | release 2.1's RTL and bench: copies of `rtl/` and `tb/` in `build/eco/src/` with the patches of `eco/` applied |
-| `make eco-bench-fails` | release 2.1's bench on release 2.0's RTL and on two mutants of the change, each of which must fail the direction run |
-| `make eco-release` | release 2.1's ECO stages on a copy of release 2.0's routed database (`build/eco/`), its GDS and reports |
-| `make eco-route-fails` | the ECO route's held-wiring comparison on a bad input (a held net whose wiring changed), on release 2.0's routed database; it must fail and name the net (50 s) |
-| `make eco-check-fails` | the check that ends each ECO route attempt, on a bad input (a checker marker between the one touched net and a held net), on release 2.0's routed database; it must report the fault (48 s) |
-| `make handoff-eco`, `make check-eco` | release 2.1's hand-off set, and the project's own checks with the input hold check on its database |
-| `make signoff` | release 2.0's flow to GDS and its hand-off set, then release 2.1's ECO stages and set, and for each release `signoff run` on its configuration, the project's own checks and the check of the hand-off set |
+| `make signoff` | the flow to GDS and the hand-off set, then `signoff run`, the project's own checks (input hold among them) and the check of the hand-off set |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-routed` | the project's own checks on the routed design |
 | `make ci` | the test command of every landing (below) |
 
-The flow runs on 8 threads. `make signoff` took 77 minutes from a clean clone in run
-`13_release_2_0`: synthesis and placement about 11 minutes, detailed routing 35 minutes in 25 GB,
-the ECO stages 4 minutes when they route nothing again (54 minutes in run `08_clock_slew_eco`, when
-they did), the hand-off set about 9 minutes and the sign-off run about 12 minutes. A detailed route
-takes up to 29 GB, so two at once, or a detailed route beside an ECO stage's route, do not fit in
-48 GB.
+The flow runs on 8 threads. In run `20_release_3_0`, beside another flow run and CI, synthesis to
+the end of the detailed route took 52 minutes (the route 46 minutes in 24.5 GB), and the repair
+stages, the hand-off set, the sign-off run and the own checks another 41 minutes. A detailed route
+takes up to 25 GB, so two at once do not fit in 48 GB.
 
 `make ci` runs `signoff run signoff/hbin.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement, `signoff run --early` on the placed database, and on the placed design the
-floorplan check, the SLVT share, the four-state reset check and the scan shift, the clock gate,
-reset and coalescer rule checks and the occupancy proof, each with its failure test on a bad input,
-the trace comparison with release 1.1 and the failure test of the hand-off check. For release 2.1 it
-applies the patches and runs `signoff run signoff/hbin_eco.toml --only lock,design,bench` and `make
-eco-bench-fails`. Independent steps run side by side within `CI_CORES` (12 unless set), and the run
-ends with a table of step times and a line `ci: N passed, N failed`.
+through global placement at 888 ps, `signoff run --early` on the placed database, and on the placed
+design the floorplan check, the SLVT share, the four-state reset check and the scan shift, the
+clock gate, reset and coalescer rule checks and the occupancy proof, each with its failure test on
+a bad input, the trace comparison with release 2.1 and the failure test of the hand-off check.
+Independent steps run side by side within `CI_CORES` (12 unless set), and the run ends with a
+table of step times and a line `ci: N passed, N failed`.
 
 `signoff` is the project's sign-off; only `SIGNOFF PASS` is signed off. The project's own checks
 stand beside it for what it does not judge (scan chains, unknown outputs after reset, the SLVT share,
-the floorplan targets, the clock tree's aims, the bank clock gates, the reset of internal registers,
-the coalescer's occupancy and the hand-off set); they are
+the floorplan targets, the clock tree's aims, hold from the input ports, the bank clock gates, the
+reset of internal registers, the coalescer's occupancy and the hand-off set); they are
 listed in the verification plan (Verification, Checks of the layout). There is no hardened
 partition, so timing across levels does not apply.
 
 ## Hand-off set
 
-`make handoff` writes, from the one routed database of the last ECO stage (`6_2_eco.odb`):
+`make handoff` writes, from the one routed database of the last repair stage (`6_2_eco.odb`):
 
 | File | Content |
 |---|---|
@@ -193,39 +120,47 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
-- Release 2.1's scan chains hold 801 to 809 flops, since each new flop joins the chain of its
-  nearest register; the plan's balance within one flop holds for release 2.0 only.
-- The router does not check every rule of its wires, or cells' own shapes, against the wires that
-  the ECO stages hold. Nets beside new cells are not held, and each route attempt is checked
-  afterwards with the router's checker in a new session; that check covers only the parts of the
-  block that the touched wiring reaches, and it leaves to the router the markers among nets that
-  the router routed together.
-- Margins are thin: setup +2.3 ps at SS in both releases, and hold at FF +1.1 ps in release 2.0
-  and +4.5 ps in release 2.1. Release 2.1 holds every path from an input port at +9.38 ps or more;
-  release 2.0's primitive bus into its port register has +1.12 ps, and its driver is the chip's,
-  so a chip that times release 2.0 flat may see less.
-- The pin without access point that stopped the ECO stage's route in runs 04 and 08 was not traced
-  to a cause in placement. The ECO stage routes the nets of such a pin again, up to twice.
-- Mutant 14 of the new draw (an insert that never finds its word's live entry) survives the mutant
-  check and is caught only by the coalescer rule check, and mutants 27 and 106 only by the reset
-  rule check and 99 only by the clock gate check, which the sign-off command does not run.
+- Margins are thin at 888 ps: setup +2.8 ps at SS, on the stage-1 register's paths into the
+  coalescers' take and the mid request register, hold +4.5 ps at FF, and +7.42 ps from the input
+  ports against the bar of 5 ps. The launch clock of the worst paths arrives 30 to 60 ps after the
+  capture clock (run 18), and the tree was not tuned for that.
+- Placement regions that put each coalescer beside its mid bank were tried at placement and made
+  the stage-1 register's paths longer (run 18); the coalescers stay where the placer puts them.
+- Mutant 14 of the draw (an insert that never finds its word's live entry) survives the mutant
+  check and is caught only by the coalescer rule check, mutants 26 and 106 only by the reset rule
+  check and 99 only by the clock gate check, which the sign-off command does not run.
+- The input hold check's failure test holds the routed design to a floor of 100 ps, not a database
+  with a real input hold miss.
+- The pin without access point that stopped the repair stage's route in runs 04 and 08 was not
+  traced to a cause in placement. The stage routes the nets of such a pin again, up to twice.
 - The reset rule never sees a clear or a dropped primitive in flight at a reset edge.
 - The occupancy proof leaves the record credit free and proves safety only.
 - No chip-level placement, routing or timing has read the hand-off set.
+- The integration notes give their port arcs, insertion delays and scan figures from release 2.0's
+  run 13, and were not written again from release 3.0's set.
 
 ## Release notes
 
-Release 2.1 is the annotated tag `v2.1`, on the commit that records run `17_release_2_1_check`.
-Its database was made by the ECO stages of commit b5051f1 on release 2.0's routed database, in the
-working build and again in `make signoff` on a clean clone of that commit, bit for bit; both
-configurations passed their release checks in the project's tree (above). The commits after b5051f1
-change the layout picture script, the documents and the run records. Changes since release 2.0:
+Release 3.0 is built from commit 04c4400; the commits after it change only the documents, the run
+records and `runs/signoff.csv`. Changes since release 2.1, each with the class of run 18 that led
+to it. The changes were not measured one by one, and run 20 has no failing endpoint:
 
-| Change | Effect (run 13 to run 17) |
+| Change | Reason and result (run 18 to run 20, at 888 ps) |
 |---|---|
-| Bit 30 of every record carries the depth direction in force (patches in `eco/`) | 58 cells and 10 flops by ECO, none of release 2.0's moved, removed or resized |
-| Hold buffers at the input ports in a second ECO stage | hold from the input ports +1.12 ps to +9.38 ps at FF, 44 buffers |
-| ECO route with every untouched net held, and each attempt checked with the router's checker | 215 nets rerouted, routing clean |
+| Release 2.1's change folded into `rtl/` and `tb/`; the ECO patches, their configuration and the functional and input hold ECO stages stay at tag `v2.1` | one RTL and one bench; every bench run gives release 2.1's refused cycles and records (`make trace-compare`) |
+| Functional clock at 888 ps from synthesis on, and a sign-off goal of `period_ns` at most 0.888 | 58,482 cells synthesized, against 61,230 |
+| Coarse store reads a lane's bound from its bound register one cycle after the widening | level select to propagation, 159 endpoints, worst -44.6 ps; the 17-way select leaves the path from the stage-1 register |
+| Lane return takes the far bound through a one-hot select decoded one stage early | lane return, 14 endpoints, worst -29.4 ps |
+| Repair stages give the registers behind the input ports 8 ps more hold uncertainty, where their hold from a port is at most 30 ps | input hold +7.42 ps without an ECO stage, 926 hold buffers |
+| Flavour swap of the second repair stage aims at +2 ps | setup -50.7 ps (release 2.1's database) to +2.8 ps, 36 cells swapped |
+
+Release 2.1 is the annotated tag `v2.1` on commit 15f7458: an ECO on release 2.0's routed database
+that sets bit 30 of every record (`dir`) to the depth direction that chose the record's far bound.
+Its ECO stages added 104 cells, moved none and rerouted 215 nets. `make signoff` on a clean clone of
+commit b5051f1 (run `17_release_2_1_check`) passed both configurations, and the release check of
+each passed in the project's tree (29 and 30 checks). Its database has sha256
+`cee4f2cd219ef03813a5a9ce637e1245a33c2157bb6f084cf9d301143b4eaf96`, and its routed layout is
+`runs/hbin_eco_routed.png`. Release 2.1's checkout builds it with `make signoff`.
 
 Release 2.0 is the annotated tag `v2.0` on commit 90303f3. `make signoff` in run
 `13_release_2_0`, on a clean clone of commit 0135735, built the hand-off set from database
