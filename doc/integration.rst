@@ -8,27 +8,37 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-The hand-off set comes from release 2.0, with 13-entry coalescers, tag v2.0. Its database is the
-routed database of the last ECO stage of run 13_release_2_0, 6_2_eco.odb with sha256
-7aaf5a60146a320a848658d6b95dd79c80191b1222aa6e17b4f644a3d547c56f, which run 14 built again bit for
-bit. The release check of the sign-off command on that database ends in SIGNOFF PASS, with the die
-inside the die-area goal of 31,500 to 31,800 um2.
+The hand-off set comes from release 3.0, the 1.125 GHz grade with 13-entry coalescers, tag v3.0.
+Its database is the routed database of the last repair stage of run 20_release_3_0, built from commit
+04c4400, 6_2_eco.odb with sha256
+ec1a28a0a79f99a3f2ed5a5d26e4948318ff61d4817bea17d76e7e2a96674167. The sign-off command of that run
+ends in SIGNOFF PASS with 27 checks passed, and the die of 31,650.7 um2 lies inside the die-area
+goal of 31,500 to 31,800 um2. The release check of the sign-off command on that database, in the
+project's tree at commit 9e4c4c8, also ends in SIGNOFF PASS, with 29 checks passed.
 
-In that run the sign-off command finds +2.3 ps of setup at SS and +1.1 ps of hold at FF, the latter
-on the primitive bus input. It gives a mean clock arrival of 233.0 ps and a port register skew of
-14.4 ps at SS, and the clock pin slew at TT is 42.4 ps at most, against the limit of 60 ps. The
-sign-off command times the block with the project's own constraints, so its slacks differ slightly
-from those of the hand-off reports under Port timing. The project's own clock tree check meets
-every one of its aims, for insertion delay (273.2 ps, aim 300 ps), skew (56.9 ps, aim 60 ps), port
-register skew (20.5 ps, aim 30 ps) and hold buffers (876, aim fewer than 1,000). Every figure below
-that comes from a run names it. They are figures of run 13_release_2_0, a clean run on the outline
-derived for the 13-entry coalescers. Figures that rest on the macros' typical-only views are marked
-as estimates.
+Release 3.0 keeps release 2.1's outline, signal pins and supply pins, so a chip that placed release
+2.1 takes release 3.0 in its place. The run record of release 3.0 compares the hand-off sets of the
+two releases (Release 3.0 at 888 ps, Footprint). Their pin order files are equal line for line after
+the first line, which names the database, and their LEF views are equal outside the first line and
+the obstructions, which differ because the cells and wires inside changed. The chip still reads
+the timing models, parasitics and insertion delays of release 3.0.
+
+In run 20_release_3_0 the sign-off command finds +2.8 ps of setup at SS and +4.5 ps of hold at FF,
+the latter on a path from a lane register into the write data of a record buffer macro (an
+estimate). It gives a mean clock arrival of 234.9 ps and a port register skew of 13.2 ps at SS, and
+the clock pin slew at TT is 40.1 ps at most, against the limit of 60 ps. The sign-off command times
+the block with the project's own constraints, so its slacks differ slightly from those of the
+hand-off reports under Port timing. The project's own clock tree check meets every one of its aims,
+for insertion delay (274.3 ps, aim 300 ps), skew (39.9 ps, aim 60 ps), port register skew (15.6 ps,
+aim 30 ps) and hold buffers (926, aim fewer than 1,000). The project's own input hold check finds
+7.42 ps of hold at FF from ``rec_ready`` in both modes, against its floor of 5 ps. Every figure
+below that comes from a run names it. They are figures of run 20_release_3_0 at 888 ps. Figures that
+rest on the macros' typical-only views are marked as estimates.
 
 Hand-off set
 ------------
 
-``make handoff`` writes the set from the database of the last ECO stage, and ``make handoff-check``
+``make handoff`` writes the set from the database of the last repair stage, and ``make handoff-check``
 checks it. Every file names the database it came from, and the manifest lists every file with its
 checksum and the database's.
 
@@ -79,15 +89,15 @@ without derates.
 =================================== ================= ================= =================
 Insertion delay, rise and fall (ps) SS                FF                TT
 =================================== ================= ================= =================
-earliest register                   182.6, 188.4      123.1, 126.3      144.0, 147.8
-latest register                     249.5, 261.7      169.5, 179.1      196.9, 204.3
+earliest register                   185.9, 191.6      125.5, 129.0      146.4, 150.7
+latest register                     250.9, 265.5      178.6, 190.0      203.1, 215.8
 =================================== ================= ================= =================
 
-Figures of run 13_release_2_0.
+Figures of run 20_release_3_0.
 
-The port budgets of the SDC count from ``g_fine[10].bank.memory_data[0]$_DFF_P_/CLK``, whose clock
-arrives 224.1 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
-13_release_2_0).
+The port budgets of the SDC count from ``g_fine[3].bank.memory_data[10]$_DFF_P_/CLK``, whose clock
+arrives 218.8 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
+20_release_3_0).
 
 Port timing
 -----------
@@ -112,40 +122,41 @@ skid registers, and ``prim_data`` bits 127:126, whose packet-kind decode feeds t
 ``prim_ready``.
 
 The timing models give these arcs against the edge at ``clk``. Setup and hold are the worst over
-the bits of each port, and clock to output is taken at 5.76 fF.
+the bits of each port, and clock to output is taken at 5.76 fF. Bits 125:124 of ``prim_data``, which
+the block ignores, have no arc.
 
 =============================== ============== ============== ============== ==============
 Port (ps)                       Setup SS       Hold SS        Setup FF       Hold FF
 =============================== ============== ============== ============== ==============
-``prim_data``                   65             164            -6             124
-``prim_valid``                  77             123            -8             109
-``rst_n``                       -85            126            -85            111
-``rec_ready``                   143            138            86             110
-``scan_en``                     1,596          134            1,147          109
-``scan_in``                     -47            161            -70            120
+``prim_data``                   127            159            33             117
+``prim_valid``                  123            120            24             108
+``rst_n``                       -77            117            -80            106
+``rec_ready``                   115            145            59             119
+``scan_en``                     1,558          146            1,141          115
+``scan_in``                     -53            142            -71            115
 =============================== ============== ============== ============== ==============
 
 =============================== ============== ==============
 Clock to output (ps)            SS             FF
 =============================== ============== ==============
-``prim_ready``                  400            239
-``rec_valid``                   461            268
-``rec_data``                    445            257
-``scan_out``                    494            292
+``prim_ready``                  418            245
+``rec_valid``                   439            257
+``rec_data``                    458            258
+``scan_out``                    531            310
 =============================== ============== ==============
 
-Figures of run 13_release_2_0.
+Figures of run 20_release_3_0.
 
 On the extracted database, in one session per mode and corner, the block meets its budgets.
 
 =========== ================== ================== ================== ==================
 Mode        Setup SS (ps)      Hold SS (ps)       Setup FF (ps)      Hold FF (ps)
 =========== ================== ================== ================== ==================
-func        +2.3               +31.1              +204.5             +4.6
-shift       +1,017.6           +31.1              +1,579.5           +4.6
+func        +2.8               +30.0              +182.2             +4.5
+shift       +1,065.4           +30.0              +1,589.0           +4.5
 =========== ================== ================== ================== ==================
 
-Figures of run 13_release_2_0. Paths that start or end at a macro rest on its typical-only view
+Figures of run 20_release_3_0. Paths that start or end at a macro rest on its typical-only view
 with 10% derate, so their slacks are estimates.
 
 Reset
@@ -250,21 +261,21 @@ The block has one supply pair, VDD and VSS at 0.7 V. Its supply pins are the M9 
 1.6 um wide and running the height of the core, in pairs repeating every 21.6 um. Measured from the
 west edge of the outline, the VSS straps are centred at 6.16 + 21.6 k um and the VDD straps at
 9.36 + 21.6 k um, for k from 0 to 9, on the outline of 217.890 x 145.260 um with the core 2.16 um
-inside it (run 13_release_2_0). M8 straps of the same size lie beneath them. The chip's M9 grid
-joins the block on these straps at the same pitch and offset. Inside, the grid runs down through
-M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps over each macro join the macro's M4
-supply pins.
+inside it (run 20_release_3_0). M8 straps of the same width and pitch run beneath them from west to
+east. The chip's M9 grid joins the block on these straps at the same pitch and offset. Inside, the
+grid runs down through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps over each
+macro join the macro's M4 supply pins.
 
 The block is budgeted 2% of the supply, 14 mV, of static drop on each rail, measured from its M9
 pins. The drop of the chip's grid adds to it, so the chip keeps its own share apart.
 
 =========================================== ======================================================
-Figure                                      Run 13_release_2_0
+Figure                                      Run 20_release_3_0
 =========================================== ======================================================
-static drop from the M9 pins, estimate      VDD 1.47% (10.3 mV), VSS 1.42% (9.92 mV)
-power on the throughput workload at TT,     92.8 mW a copy, of which macros 68.2 mW and leakage
-estimate                                    2.9 mW, and 742 mW for eight copies
-leakage in the timing models                SS 3.48 mW, FF 2.90 mW, TT 2.93 mW
+static drop from the M9 pins, estimate      VDD 1.55% (10.8 mV), VSS 1.49% (10.5 mV)
+power on the throughput workload at TT,     95.7 mW a copy at 888 ps, of which macros 70.3 mW and
+estimate                                    leakage 2.95 mW, and 766 mW for eight copies
+leakage in the timing models                SS 3.49 mW, FF 2.90 mW, TT 2.93 mW
 =========================================== ======================================================
 
 Scan
@@ -273,26 +284,34 @@ Scan
 The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high shifts all of
 them at 5 ns with ``rst_n`` held high. The scan flops are ``SDFHx1_ASAP7_75t_R``, which has only an
 inverted output, so each flop inverts the shifted data. No inverter sits on a link between flops.
+A chain of an odd number of flops therefore gives the inverted data, and a chain of an even number
+the true data.
 
 =========== =========== ==================================================
 Chains      Flops       ``scan_out[i]`` gives the data of ``scan_in[i]``
 =========== =========== ==================================================
-0 to 5      802 each    true
-6 to 15     801 each    inverted
+0 to 10     799 each    inverted
+11 to 15    798 each    true
 =========== =========== ==================================================
 
-Figures of run 13_release_2_0, 12,822 scan flops in all.
+Figures of run 20_release_3_0, 12,779 scan flops in all. The project's own scan shift check traced
+the chains in the netlist of the database and shifted them in simulation with this polarity.
 
-``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,596 ps at SS is more than a
+``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,558 ps at SS is more than a
 functional cycle, so it changes only while the clock runs at the shift period, and the chip holds it
-low in the functional mode. Its hold is 134 ps at SS and 109 ps at FF (run 13_release_2_0).
+low in the functional mode. Its hold is 146 ps at SS and 115 ps at FF (run 20_release_3_0).
 
 What was run
 ------------
 
-The hand-off set was written by ``make signoff`` in run 13_release_2_0 on a clean clone of the
-repository, from the database of its second ECO stage. The check that ``make handoff-check`` runs
-passed on the set, and OpenROAD read back its LEF and its three timing models without error. The
-database was not extracted again to compare the SPEF. The set has not been read by a chip-level
-flow, no copy has been placed or routed at chip level, and the chip's grid and drop have not been
-analysed with the block.
+The hand-off set was written by ``make signoff`` in run 20_release_3_0 on a clean clone of commit
+04c4400, from the database of its second repair stage. The run was stopped once after its detailed
+route and resumed in the same clone (Release 3.0 at 888 ps). The check that ``make handoff-check``
+runs passed on the set in that run. For these notes, OpenROAD read back the set's LEF and its three
+timing models without error, and the insertion delays, port arcs and leakage above were read from
+those timing models. The reference register's clock arrival was read in an OpenROAD session on the
+database with its SPEF and ``hbin_func.sdc`` at SS, which gave the same worst setup and hold slacks
+as ``hbin_func_ss.rpt``. The scan chains were traced again in ``hbin.v``, with the same lengths and
+no inverter on a link. The database was not extracted again to compare the SPEF. The set has not
+been read by a chip-level flow, no copy has been placed or routed at chip level, and the chip's grid
+and drop have not been analysed with the block.

@@ -136,8 +136,6 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 - The reset rule never sees a clear or a dropped primitive in flight at a reset edge.
 - The occupancy proof leaves the record credit free and proves safety only.
 - No chip-level placement, routing or timing has read the hand-off set.
-- The integration notes give their port arcs, insertion delays and scan figures from release 2.0's
-  run 13, and were not written again from release 3.0's set.
 
 ## Release notes
 
