@@ -9,9 +9,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The macro views exist at the typical corner only, so their delays carry 10%.
+# The macro views exist at the typical corner only, so their delays and their
+# setup and hold checks carry 10%. The late check factor scales the setup
+# checks and the early one the hold checks, so both are 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_*]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]

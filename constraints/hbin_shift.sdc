@@ -8,8 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks $clock]
 # scan-in paths and the capture paths
 set_case_analysis 1 [get_ports rst_n]
 
-# Loads. The 2 fF of prim_ready is given for the functional mode only, so it
-# carries the default port load of 4 fF here.
+# Loads. prim_ready carries 4 fF, twice the 2 fF that the specification gives
+# it in both modes, so that the shift mode is timed with the heavier load.
 set_load 4 [get_ports {scan_out[*]}]
 set_load 4 [get_ports prim_ready]
 set_load 6 [get_ports {rec_valid[*] rec_data[*]}]

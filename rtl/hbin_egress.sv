@@ -121,33 +121,51 @@ module hbin_egress
   end
 
   // record buffer read data
-  // the macro output holds the word last read. it is still unused after an
-  // edge that read it, or when it was kept behind a full skid register while
-  // rec_ready was low.
+  // the read side holds the word last read from the macro, or the set last
+  // taken by the bypass register. it is still unused after the edge that
+  // loaded it, or when it was kept behind a full skid register while rec_ready
+  // was low.
   logic             memory_valid;
   logic [3:0]       memory_lanes;
   logic [3:0][63:0] memory_data;
   logic [3:0][63:0] read_data;
+  logic             bypass_q;
+  logic             bypass_source_q;
+  logic [3:0]       bypass_lanes;
+  logic [3:0][63:0] bypass_data;
 
-  assign memory_valid = read_q || (memory_kept_q && !ready_q);
+  assign memory_valid = read_q || bypass_q || (memory_kept_q && !ready_q);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      memory_lanes[k] = read_data[k][39];
-      memory_data[k] = {read_data[k][63:40], 9'd0, read_data[k][30:0]};
+      if (bypass_source_q) begin
+        memory_lanes[k] = bypass_lanes[k];
+        memory_data[k] = bypass_data[k];
+      end else begin
+        memory_lanes[k] = read_data[k][39];
+        memory_data[k] = {read_data[k][63:40], 9'd0, read_data[k][30:0]};
+      end
     end
   end
 
   // buffer control, registered state only
+  // a set that finds the macro empty and the read side with room goes to the
+  // bypass register, which the read side takes at the next edge, as it would
+  // take a row read at this one. through the macro it would come one edge
+  // later, and the output register would stand empty for that edge.
   logic queued;
+  logic read_room;
+  logic bypass_write;
   logic buffer_write;
   logic buffer_read;
   logic direct;
 
   assign queued = skid_valid || memory_valid || buffer_count != 8'd0;
-  assign buffer_write = incoming_valid && queued;
+  assign read_room = !memory_valid || !skid_valid;
+  assign bypass_write = incoming_valid && queued && buffer_count == 8'd0 && read_room;
+  assign buffer_write = incoming_valid && queued && !bypass_write;
   assign direct = incoming_valid && !queued;
-  assign buffer_read = buffer_count != 8'd0 && (!memory_valid || !skid_valid);
+  assign buffer_read = buffer_count != 8'd0 && read_room;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -155,6 +173,8 @@ module hbin_egress
       write_pointer <= '0;
       read_pointer <= '0;
       read_q <= 1'b0;
+      bypass_q <= 1'b0;
+      bypass_source_q <= 1'b0;
       memory_kept_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
@@ -162,8 +182,21 @@ module hbin_egress
       write_pointer <= write_pointer + 7'(buffer_write);
       read_pointer <= read_pointer + 7'(buffer_read);
       read_q <= buffer_read;
+      bypass_q <= bypass_write;
+      if (bypass_write || buffer_read) begin
+        bypass_source_q <= bypass_write;
+      end
       memory_kept_q <= memory_valid && skid_valid;
       out_valid_q <= out_valid;
+    end
+  end
+
+  // bypass register, written only where the read side has room, so that a
+  // kept word is never overwritten
+  always_ff @(posedge clk) begin
+    if (bypass_write) begin
+      bypass_lanes <= incoming_lanes;
+      bypass_data <= incoming_data;
     end
   end
 
@@ -246,6 +279,7 @@ module hbin_egress
   always_ff @(posedge clk) begin
     if (rst_local_n) begin
       assert (!buffer_write || buffer_count < 8'(BUFFER_WORDS));
+      assert (!(bypass_write && buffer_read));
       assert (!skid_valid || out_valid);
     end
   end

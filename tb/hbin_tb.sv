@@ -135,6 +135,9 @@ module hbin_tb;
   bit reset_watch = 0;
   logic reset_direction = 1'b0;
 
+  // sets accepted from this edge on must leave within 10 cycles (-1: no bound)
+  longint bound_from_edge = -1;
+
   // stimulus state
   int ready_mode = READY_HIGH;
   int ready_percent = 50;
@@ -215,6 +218,14 @@ module hbin_tb;
       fail($sformatf("record set with none expected:%s", set_text(rec_valid, rec_data)));
     end
 
+    // once a set is due, one set leaves at every edge at which rec_ready is high. edges r + 1 to
+    // x + 1 of a reset are left out, since sets may still transfer there but need not.
+    if (rec_ready && rec_valid == 0 && pending.size() > 0 && edge_number >= pending[0].accepted + longint'(pending[0].expected_latency)
+        && !(reset_edge >= 0 && edge_number >= reset_edge + 1 && (exit_edge < 0 || edge_number <= exit_edge + 1))) begin
+      fail($sformatf("rec_ready high and packet %0d %h, accepted at edge %0d and due at edge %0d, waiting, but no set left",
+                     pending[0].serial, pending[0].packet, pending[0].accepted, pending[0].accepted + longint'(pending[0].expected_latency)));
+    end
+
     // record path, from the earlier sets still held when a set reaches the egress. the output and
     // skid registers hold two sets, and a set takes the bypass only while the skid register and the
     // record buffer are empty. so two sets ahead mean the buffer, and none, or one that took the
@@ -259,6 +270,10 @@ module hbin_tb;
       end
       if (latency > largest_latency) begin
         largest_latency = latency;
+      end
+      if (bound_from_edge >= 0 && head.accepted >= bound_from_edge && latency > 10) begin
+        fail($sformatf("packet %0d %h accepted at edge %0d left %0d cycles after acceptance, with rec_ready high from edge %0d on",
+                       head.serial, head.packet, head.accepted, latency, bound_from_edge));
       end
       if (head.clean && head.nominal) begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -924,6 +939,42 @@ module hbin_tb;
     end
     idle(12);
     probe_mid_level();
+    egress_stall();
+  endtask
+
+  // one edge of rec_ready low under a stream at one packet per cycle. the stream goes on with an idle
+  // edge now and then, never two in a row, and ends in two two-column primitives back to back. the
+  // first idle edge leaves no set waiting, so every later set keeps the latency table.
+  task automatic egress_stall();
+    for (int round = 0; round < 4; round++) begin
+      bound_from_edge = -1;
+      fork
+        begin
+          repeat (12 + round) @(negedge clk);
+          ready_mode = READY_LOW;
+          @(negedge clk);
+          ready_mode = READY_HIGH;
+        end
+        begin
+          for (int index = 0; index < 160; index++) begin
+            if (index >= 30 && index % 7 == 2) begin
+              idle(1);
+            end
+            if (index == 40) begin
+              bound_from_edge = edge_number + 1;
+            end
+            send(tile_primitive(3, 0, 0, 1, 1, 16'(1000 + index), 16'(2000 + index)));
+          end
+          send(split_primitive(4, 3, 1));
+          send(split_primitive(6, 5, 2));
+          repeat (6) begin
+            send(tile_primitive(round % 3, 1, 1, 1, 1, 16'd300, 16'd400));
+          end
+        end
+      join
+      idle(20);
+    end
+    bound_from_edge = -1;
   endtask
 
   // cross-level collisions
