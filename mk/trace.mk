@@ -36,37 +36,66 @@ $(TRACE_BUILD)/admit7/Vhbin_tb: $(TRACE_RTL) $(TRACE_BENCH) design.json mk/trace
 	  || { echo "tests/cases/admit_seven.sed did not change the RTL as intended"; exit 1; }
 	$(call trace_build,$(@D),$(addprefix $(@D)/rtl/,$(notdir $(TRACE_RTL))))
 
-# runs every bench run of design.json in $(TRACE_DIR); each must end in BENCH
-# PASS with one trace line, which go to $(TRACE_DIR)/trace.txt
+# runs every bench run of design.json in $(TRACE_DIR); each must print one
+# trace line, which go to $(TRACE_DIR)/trace.txt, and each run's bench verdict
+# goes to $(TRACE_DIR)/status.txt. With TRACE_MUST_PASS=1 every run must also
+# end in BENCH PASS.
+TRACE_MUST_PASS ?= 1
 trace-runs:
-	@status=0; : > $(TRACE_DIR)/trace.txt; \
+	@status=0; : > $(TRACE_DIR)/trace.txt; : > $(TRACE_DIR)/status.txt; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
 	  $(TRACE_DIR)/Vhbin_tb $$arguments $(TRACE_PERIOD) > $(TRACE_DIR)/$$name.log 2>&1; \
 	  if grep -v -e '^- ' -e '^TRACE ' $(TRACE_DIR)/$$name.log | tail -n 1 | grep -qx 'BENCH PASS' \
-	    && ! grep -qE 'BENCH FAIL|%Error' $(TRACE_DIR)/$$name.log \
-	    && test "$$(grep -c '^TRACE ' $(TRACE_DIR)/$$name.log)" = 1; then \
+	    && ! grep -qE 'BENCH FAIL|%Error' $(TRACE_DIR)/$$name.log; then \
+	    echo "$$name pass" >> $(TRACE_DIR)/status.txt; \
+	  else \
+	    echo "$$name fail" >> $(TRACE_DIR)/status.txt; \
+	    if [ "$(TRACE_MUST_PASS)" = 1 ]; then echo "FAIL  $$name  ($(TRACE_DIR)/$$name.log)"; status=1; fi; \
+	  fi; \
+	  if test "$$(grep -c '^TRACE ' $(TRACE_DIR)/$$name.log)" = 1; then \
 	    grep '^TRACE ' $(TRACE_DIR)/$$name.log >> $(TRACE_DIR)/trace.txt; \
-	  else echo "FAIL  $$name  ($(TRACE_DIR)/$$name.log)"; status=1; fi; \
+	  else echo "FAIL  $$name: no single trace line ($(TRACE_DIR)/$$name.log)"; status=1; fi; \
 	done < <(jq -r '.bench.plusargs[]' design.json); \
 	test "$$(wc -l < $(TRACE_DIR)/trace.txt)" = "$$(jq '.bench.plusargs | length' design.json)" || status=1; \
 	exit $$status
 
+# The reference's runs may fail the bench (release 2.1 has the egress fault that
+# the bench's egress rules find); scripts/trace_compare.py says which runs must
+# be equal and which need only the same records in the same order.
 trace-compare: $(TRACE_BUILD)/work/Vhbin_tb $(TRACE_BUILD)/ref/Vhbin_tb
-	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/ref
+	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/ref TRACE_MUST_PASS=0
 	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/work
-	@cat $(TRACE_BUILD)/work/trace.txt
-	@if diff $(TRACE_BUILD)/ref/trace.txt $(TRACE_BUILD)/work/trace.txt; then \
-	  echo "pass trace: every bench run matches $(TRACE_REF)"; \
-	else echo "FAIL trace: the runs above differ from $(TRACE_REF)"; exit 1; fi
+	@python3 scripts/trace_compare.py $(TRACE_BUILD)/ref $(TRACE_BUILD)/work
 
-trace-compare-fails: $(TRACE_BUILD)/ref/Vhbin_tb $(TRACE_BUILD)/admit7/Vhbin_tb
-	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/ref
+# Three bad inputs, each of which the comparison must fail on the named run: a
+# design that admits fewer primitives (coalescer), a working trace whose
+# records of one egress run are in another order (tests/cases/trace_reordered.sed)
+# and a reference log with one failure outside the egress rules
+# (tests/cases/trace_other_failure.sed).
+trace-compare-fails: $(TRACE_BUILD)/work/Vhbin_tb $(TRACE_BUILD)/ref/Vhbin_tb $(TRACE_BUILD)/admit7/Vhbin_tb
+	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/ref TRACE_MUST_PASS=0
+	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/work
 	@$(MAKE) --no-print-directory trace-runs TRACE_DIR=$(TRACE_BUILD)/admit7
-	@if diff -q $(TRACE_BUILD)/ref/trace.txt $(TRACE_BUILD)/admit7/trace.txt > /dev/null; then \
-	  echo "the trace comparison passed a design that admits fewer primitives"; exit 1; fi
-	@grep '^TRACE coalescer ' $(TRACE_BUILD)/ref/trace.txt | sed 's/^/ref:    /'
-	@grep '^TRACE coalescer ' $(TRACE_BUILD)/admit7/trace.txt | sed 's/^/admit7: /'
-	@! cmp -s <(grep '^TRACE coalescer ' $(TRACE_BUILD)/ref/trace.txt) <(grep '^TRACE coalescer ' $(TRACE_BUILD)/admit7/trace.txt) \
-	  || { echo "FAIL the coalescer run did not change"; exit 1; }
-	@echo "the trace comparison fails on a design that admits fewer primitives, as it should"
+	@$(call trace_must_fail,$(TRACE_BUILD)/ref,$(TRACE_BUILD)/admit7,test=coalescer,a design that admits fewer primitives)
+	@rm -rf $(TRACE_BUILD)/reordered && cp -r $(TRACE_BUILD)/work $(TRACE_BUILD)/reordered
+	@sed -i -f tests/cases/trace_reordered.sed $(TRACE_BUILD)/reordered/trace.txt
+	@! cmp -s $(TRACE_BUILD)/work/trace.txt $(TRACE_BUILD)/reordered/trace.txt \
+	  || { echo "tests/cases/trace_reordered.sed did not change the trace"; exit 1; }
+	@$(call trace_must_fail,$(TRACE_BUILD)/ref,$(TRACE_BUILD)/reordered,test=random$(comma)seed=1,records in another order)
+	@rm -rf $(TRACE_BUILD)/other && cp -r $(TRACE_BUILD)/ref $(TRACE_BUILD)/other
+	@sed -i -f tests/cases/trace_other_failure.sed '$(TRACE_BUILD)/other/test=two_column.log'
+	@! cmp -s '$(TRACE_BUILD)/ref/test=two_column.log' '$(TRACE_BUILD)/other/test=two_column.log' \
+	  || { echo "tests/cases/trace_other_failure.sed did not change the log"; exit 1; }
+	@$(call trace_must_fail,$(TRACE_BUILD)/other,$(TRACE_BUILD)/work,test=two_column,a reference failure outside the egress rules)
+	@echo "the trace comparison fails on all three bad inputs, as it should"
+
+comma := ,
+# $(1) reference folder, $(2) working folder, $(3) run that must fail, $(4) what the bad input is
+define trace_must_fail
+	python3 scripts/trace_compare.py $(1) $(2) > $(2)/compare.txt; status=$$?; \
+	grep '^FAIL  $(3):' -A2 $(2)/compare.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  $(3):' $(2)/compare.txt; then \
+	  echo "FAIL the trace comparison did not fail $(3) on $(4) (status $$status, $(2)/compare.txt)"; exit 1; fi; \
+	echo "fails on $(4), as it should"
+endef

@@ -3,7 +3,10 @@
 // into a 64-bit digest, and at the end of the run it prints the digest with
 // the counts of refused cycles (prim_valid high and prim_ready low) and of
 // transferred records. Two designs whose runs print the same line stalled the
-// port in the same cycles and sent the same records in the same cycles.
+// port in the same cycles and sent the same records in the same cycles. A
+// second digest, the order digest, folds only each transferred record's lane
+// and data, with no edge number: two runs with the same order digest sent the
+// same records in the same order, in whichever cycles.
 module hbin_trace_tb;
 
   hbin_tb bench ();
@@ -11,6 +14,7 @@ module hbin_trace_tb;
   localparam logic [63:0] PRIME = 64'h0000_0100_0000_01b3;
 
   logic [63:0] digest = 64'hcbf2_9ce4_8422_2325;
+  logic [63:0] order = 64'hcbf2_9ce4_8422_2325;
   longint edges = 0;
   longint refused = 0;
   longint records = 0;
@@ -31,14 +35,16 @@ module hbin_trace_tb;
           records++;
           digest = fold(digest, {62'(edges), 2'(lane)});
           digest = fold(digest, bench.rec_data[64 * lane +: 64]);
+          order = fold(order, 64'(lane));
+          order = fold(order, bench.rec_data[64 * lane +: 64]);
         end
       end
     end
   end
 
   final begin
-    $display("TRACE %s seed %0d: %0d edges, %0d refused cycles, %0d records, digest %016h",
-             bench.test_name, bench.seed, edges, refused, records, digest);
+    $display("TRACE %s seed %0d: %0d edges, %0d refused cycles, %0d records, digest %016h, order %016h",
+             bench.test_name, bench.seed, edges, refused, records, digest, order);
   end
 
 endmodule
