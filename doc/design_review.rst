@@ -387,3 +387,46 @@ a lint warning and the text.
      - low (text)
      - The Pipeline section gives the three registers and the 16 fine fields.
      - ``make trace-compare`` (records and refused cycles equal to release 2.1's on every run)
+
+Faults found in release 3.0
+---------------------------
+
+Two faults of release 3.0 and one untrue comment were found after its sign-off. Release 3.1 mends
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 35 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - After one edge of ``rec_ready`` low under a stream of one primitive per edge, the output
+       register took the next set from the skid register while the set behind it arrived and was
+       written into the empty record buffer, whose read starts one edge after the write. The output
+       register then stood empty for one edge with a set due, every later set left one edge late,
+       and a single idle input edge did not bring the egress back. A two-column pair about 320
+       edges after the stall left 11 and 12 cycles after acceptance, against the 10-cycle bound.
+     - high (function)
+     - A bypass register takes a set that finds the buffer empty and the read side with room, and
+       the read side takes it at the next edge (specification, Egress).
+     - bench: egress rate rule in every run, and the egress stall sequence of ``+test=two_column``
+       with the 10-cycle bound; the three random runs and two_column fail on release 3.0's RTL
+   * - 21
+     - The constraints derated the macros' delays by 10% but not their setup and hold checks, so
+       paths that end at a macro were timed against the typical view's flat 50 ps, weaker than the
+       specification's timing budget states. Release 3.0's worst hold, +4.5 ps at FF, ends on such a
+       check.
+     - medium (timing)
+     - ``set_timing_derate -early`` and ``-late -cell_check 1.10`` on the macros, in the flow and in
+       sign-off.
+     - the sign-off timing check in both modes at every corner (run 21)
+   * - 22
+     - The shift mode's constraints said that ``prim_ready``'s 2 fF applied to the functional mode
+       only, while the specification gives 2 fF in both modes.
+     - low (text)
+     - The comment says that the shift mode uses the heavier 4 fF.
+     - none (comment)

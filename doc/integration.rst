@@ -66,7 +66,7 @@ File                          Contents
 
 The timing models carry no derate. ``write_timing_model`` sets the derates aside, so the arcs are
 the block's nominal delays at each corner, while the block was closed with 5% on cells and nets and
-10% on the macros. The chip applies its own derates to the ``hbin`` instances.
+10% on the macros' delays and on their setup and hold checks (55 ps in place of the view's 50 ps). The chip applies its own derates to the ``hbin`` instances.
 
 The models are written without the case analysis of the functional mode, so the scan ports and
 ``scan_en`` keep their arcs. The chip holds ``scan_en`` low in its own functional constraints.
@@ -157,7 +157,7 @@ shift       +1,065.4           +30.0              +1,589.0           +4.5
 =========== ================== ================== ================== ==================
 
 Figures of run 20_release_3_0. Paths that start or end at a macro rest on its typical-only view
-with 10% derate, so their slacks are estimates.
+with 10% derate on its delays and on its setup and hold checks, so their slacks are estimates.
 
 Reset
 -----

@@ -175,7 +175,8 @@ it is not accepted.
 ``prim_ready`` falls for one of these reasons only:
 
 * reset, as given below;
-* a two-column level-1 primitive (below) was accepted at the edge before;
+* a two-column level-1 primitive, that is a level-1 footprint two tiles wide whose left ``tx`` is
+  odd (see Latency), was accepted at the edge before, unless a reset dropped it;
 * the coalescer of a mid-level bank lacks the free entries that the primitives in flight could need;
 * the record buffer could not hold the records of every primitive accepted so far.
 
@@ -187,10 +188,16 @@ which ``rec_ready`` is high. At that edge every valid lane transfers. ``rec_read
 edge, and may be high while no lane is valid. Record sets leave in the order in which their
 primitives were accepted.
 
-With ``rec_ready`` low, the block holds 130 record sets: 128 in the record buffer, one in the skid
-register and one in the output register. ``prim_ready`` stays high until the sets held and the
-primitives in flight would fill that space. Primitives that produce no record need no space, but
-may hold ``prim_ready`` low for up to two cycles while they are in the first two stages.
+With ``rec_ready`` low, the block holds 130 record sets: one in the output register, one in the skid
+register and 128 in the record buffer. ``prim_ready`` stays high until the sets held and the
+primitives in flight would fill that space. A set that transfers at edge t frees its place for the
+``prim_ready`` loaded at edge t + 2. Primitives that produce no record need no space, but may hold
+``prim_ready`` low for up to two cycles while they are in the first two stages.
+
+Once the set at the head of the queue is due, that is once its transfer edge in the latency table
+below has come, a set leaves at every edge at which ``rec_ready`` is high, except at edges r + 1 to
+x + 1 of a reset. Back-pressure therefore delays the sets behind it only by the sets that it left
+waiting, and each edge at which no set is due removes one of them.
 
 Latency
 -------
@@ -209,10 +216,10 @@ No record leaves later than edge 10 while ``rec_ready`` is high. Every bank, the
 included, returns a merged bound to its lane four cycles after the lane's request register, so the
 latency does not depend on the level or the bank.
 
-A level-1 footprint two tiles wide whose left tile column ``tx`` is odd places two words in each
-mid-level bank. Such a primitive is issued over two cycles, one tile column each, and its records
-still leave as one set. ``prim_ready`` is low for the one cycle after its acceptance, so at most one
-accepted primitive waits behind it.
+A two-column level-1 primitive places two words in each mid-level bank. It is issued over two
+cycles, one tile column each, and its records still leave as one set. ``prim_ready`` is low between
+edges 1 and 2, so at most one primitive, accepted at edge 1, waits behind it. A level-1 footprint two
+tiles wide at an even column places one word in each mid-level bank and leaves at the nominal edge 8.
 
 Throughput is one primitive and four tile updates per cycle, less one cycle for each two-column
 level-1 primitive and any cycle in which the coalescer lacks room.
@@ -264,7 +271,7 @@ entries in flight                                widening; later primitives star
 two bank clears on consecutive edges             as one clear
 configuration packet between two primitives      applies to the later one only
 record buffer full                               ``prim_ready`` falls; no record is lost or reordered
-record buffer empty, ``rec_ready`` toggling      records go to the output or skid register, in order
-every cycle
+record buffer empty, ``rec_ready`` toggling      records go to the output, skid or bypass register, in
+every cycle                                      order
 reserved kind or opcode                          accepted and ignored, no record
 ================================================ ===========================================================

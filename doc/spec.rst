@@ -195,10 +195,9 @@ if each coalescer then held at most eight live entries. In the cycle where ``pri
 more entries may already be live.
 
 Release 1.1 had 16 entries and required eight of them free, which is the same occupancy, so
-``prim_ready`` falls exactly as before. Every testbench run gives the same refused cycles and the
-same records in the same cycles on both designs. ``make trace-compare`` builds the bench around the
-RTL of release 1.1, taken from the repository's history at the commit of tag ``v1.1``, and around
-the working RTL, and compares a digest of the port trace of every run.
+``prim_ready`` falls exactly as before. When the depth was changed, every testbench run gave the
+same refused cycles and the same records in the same cycles on both designs, by a digest of the port
+trace of every run.
 
 The depth follows from the threshold. The free count that a primitive's acceptance is decided on
 does not yet show the inserts of three earlier primitives, those in the stage-1 register, in the
@@ -237,8 +236,17 @@ and one clock gate. It holds one record set per row, and the two columns of a sp
 joined into one set, one row. The returns of the first column wait one cycle in hold registers,
 which exist for lanes 1 and 3 only, because the held first column of a two-column level-1 primitive
 is always odd. Once the buffer or the skid register holds anything, later sets queue behind them,
-and the read side refills the skid register so that one set leaves per cycle. The macro's held read
-data serves as a third stage behind the skid register.
+and the read side refills the skid register so that one set leaves per cycle. The read side is the
+macro's held read data, or the bypass register, and serves as a third stage behind the skid
+register.
+
+A set that arrives while the skid register or the read side holds a set, with no row in the buffer
+and room on the read side, goes to the bypass register, four lanes wide, in place of a row. The read
+side takes it at the next edge, one edge before a row written at that edge could be read, so the
+output register never stands empty while a set is due. A source flag, set by a bypass write and
+cleared by a buffer read, tells the read side which of the two it holds. The bypass register is
+written only where the read side has room, so a word kept behind a full skid register is never
+overwritten, and a bypass write and a buffer read never fall on one edge (RTL assertion).
 
 ``prim_ready`` counts every accepted primitive that may still produce a record set, from the
 stage-1 register to the record lanes, and stays high while the sets held and in flight fit in
@@ -432,7 +440,8 @@ Timing
 ~~~~~~
 
 All stages are budgeted at SS, 0.63 V, 100 C, with 5% derates on cells and nets and 10% on the
-macros, whose views are typical only. Of the 888 ps period, 28 ps is setup uncertainty, which leaves
+macros, whose views are typical only: on their delays and on their setup and hold checks, so that
+the views' 50 ps checks count as 55 ps. Of the 888 ps period, 28 ps is setup uncertainty, which leaves
 860 ps. Release 2.1 and earlier ran at 941 ps with 913 ps left, so every stage below lost 53 ps.
 
 ================================ ============================================================
@@ -483,7 +492,7 @@ lie on the level selector's slot register, which drives 37 loads into the coarse
 and on a coalescer's path from its entry mask to its age matrix; those are the places for a change
 should a later report give the reason.
 
-Two RTL changes were made after the freeze, and they are the only RTL changes since. The stage-1
+Two RTL changes were made after the freeze and before release 1.0. The stage-1
 register was built in two copies (Pipeline), because its fan-out into the coarse store was the worst
 setup path of run ``04_flow_repairs``. The hold registers of lanes 0 and 2 in the egress were
 removed (Egress), because they were never valid and so served no function. Neither change alters
@@ -491,8 +500,9 @@ what the ports carry on any edge, except ``rec_data`` on lanes whose ``rec_valid
 coalescer's path from its entry mask to its age matrix is left as it was. The synthesized netlist of
 the changed RTL has 23 flops more than that of the frozen RTL. The propagation copy adds 62, and the
 lanes and the mid banks now take their clear from different copies, which adds one more, while the
-egress has 40 fewer. The outline stays as frozen, and the closure run on it will give the timing and
-area of the changed RTL.
+egress has 40 fewer. The outline stays as frozen. Later releases changed the RTL for their own
+reasons, each given in its run record: the direction bit of release 2.1, the coarse store and lane
+return of release 3.0, and the egress bypass register of release 3.1.
 
 Model checking
 --------------

@@ -35,7 +35,8 @@ Reference model
 one bound (``z_min``, ``z_max``) for every tile at every level, 64 x 64 entries per level of which
 levels 1 to 3 use 16 x 16, 4 x 4 and 1. Its method ``apply`` takes one packet in acceptance order and
 returns the record set of that packet, with its level and whether it is a two-column level-1
-primitive. It follows the placement steps of the interface specification (section Binning) literally:
+primitive, that is a level-1 footprint two tiles wide whose left ``tx`` is odd, which the block
+issues over two cycles. It follows the placement steps of the interface specification (section Binning) literally:
 empty box, origin subtraction, outside test, clamp, level selection, widening of every covered tile
 at the record level and at every coarser level, and the far bound in the direction in force. A bank
 clear empties every tile, and ``reset`` restores the state after reset. The model has no notion of
@@ -57,6 +58,14 @@ hold                             ``rec_valid`` and the valid lanes of ``rec_data
                                  while ``rec_ready`` is low
 latency                          exact, as in the table below, for every set whose path was never
                                  held by ``rec_ready``
+egress rate                      once the set at the head of the queue is due (its acceptance edge
+                                 plus its latency in the table below), a set leaves at every edge
+                                 at which ``rec_ready`` is high, except at edges r + 1 to x + 1 of
+                                 a reset
+bound after back-pressure        in the egress stall sequence of ``+test=two_column``, every set
+                                 from the 40th primitive of the stream on, accepted after the
+                                 stall and after idle edges, leaves within 10 cycles of its
+                                 acceptance
 two-column issue                 ``prim_ready`` is low at the second edge after a two-column
                                  level-1 primitive is accepted
 reset                            as in the section Reset below
@@ -69,14 +78,15 @@ distance                         in the directed runs, a packet meant to follow 
 The latency of a set is its transfer edge minus its acceptance edge. A set is checked for its exact
 latency when ``rec_ready`` was high at every edge from its acceptance to its transfer, and the set
 queued ahead of it, if any, was checked in the same way. Once a set has been held, the sets behind it
-may leave later, so they are checked for content and order only.
+may leave later, so they are checked for content and order and by the egress rate rule, which
+lets a set wait only while ``rec_ready`` is low or no set is due.
 
 ==================================================================== =========
 Set                                                                  Latency
 ==================================================================== =========
-one-column primitive                                                 8
+any other primitive                                                  8
 two-column level-1 primitive                                         9
-one-column primitive accepted at the edge after a two-column one     9
+any other primitive accepted at the edge after a two-column one      9
 two-column primitive accepted at the edge after a two-column one     10
 ==================================================================== =========
 
@@ -160,8 +170,8 @@ Figure                   Measure                                                
                          the last acceptance of a primitive, both counted
 ``record_cycles``        largest latency of any record set of the run                 at most 10
 ``bank_spread_cycles``   largest minus smallest latency, over every bank, of the      0
-                         records of one-column primitives not accepted at the edge
-                         after a two-column level-1 primitive
+                         records of primitives other than two-column level-1 ones,
+                         not accepted at the edge after a two-column level-1 primitive
 ======================== ============================================================ ==============
 
 Configuration packets count as cycles of the rate, not as primitives.
@@ -169,7 +179,7 @@ Configuration packets count as cycles of the rate, not as primitives.
 The bank of a record follows from its level and tile, with the mapping of the architecture: fine bank
 ``{ty[0], tx[0], ty[1], tx[1]}`` at level 0, mid bank ``ty[0]`` at level 1, and the coarse store at
 levels 2 and 3. The nineteen banks are thus told apart at the record lanes without looking inside the
-block. Every set of the workload is checked for its exact latency as well, so a one-column primitive
+block. Every set of the workload is checked for its exact latency as well, so any other primitive
 whose records leave at any edge other than 8 fails the run.
 
 Runs
@@ -201,7 +211,15 @@ Plusargs                            Stimulus and purpose
                                     overlapping words, one and two rows, followed by every other kind
                                     of packet, a run of 24, a footprint at the last odd column and
                                     one clamped to a single column at the region edge, and pairs at
-                                    distances 1, 3, 4 and 5
+                                    distances 1, 3, 4 and 5; then the egress stall sequence, four
+                                    times: level-3 primitives at one per edge with ``rec_ready``
+                                    high, one edge of ``rec_ready`` low 12 to 15 edges in, 160
+                                    primitives with one idle edge now and then (never two in a
+                                    row) from the 30th on, then two two-column primitives back to
+                                    back (tile columns 3 and 4 of row 4, then columns 5 and 6 of
+                                    rows 6 and 7) and six more primitives; every set from the 40th
+                                    primitive of the stream on, accepted after two idle edges, must
+                                    leave within 10 cycles
 ``+test=coalescer``                 level-0 primitives propagating into a level-1 tile, followed at
                                     distances 1 to 10 by a direct update of that tile or of the other
                                     half of its word; level-0 2 x 2 footprints across level-1 corners
@@ -237,7 +255,7 @@ Plusargs                            Stimulus and purpose
                                     acceptance at x + 2 are checked every time; then three resets
                                     of 1 to 3 cycles while mid bank 0 holds about twelve coalescer
                                     entries, with no clear between them, each followed by seven
-                                    one-column level-1 primitives that must be accepted on
+                                    level-1 primitives, none two-column, that must be accepted on
                                     consecutive edges; then one-edge resets 0 to 5 idle cycles
                                     behind a level-0 2 x 2 footprint (four placements, which cover
                                     all 16 fine banks) or a level-1 2 x 2 footprint over both mid
@@ -339,18 +357,40 @@ mutant 14 below), and requires the coalescer run to report coalescer 0, and no r
 coalescer 1 or another rule. CI runs all six.
 
 ``make trace-compare`` builds ``hbin_trace_tb``, a top that folds ``prim_ready`` and every record
-transfer of each run into a digest, around the working RTL and around the RTL of release 1.1 from
-the repository's history (commit 991994a, tag ``v1.1``), runs every plusargs entry on both and
-requires the same trace line for each: the same edges, refused cycles, records and digest. ``make
-trace-compare-fails`` requires a copy of the RTL that admits primitives only up to seven live
-coalescer entries (``tests/cases/admit_seven.sed``) to differ, in the coalescer run among others.
+transfer of each run into a digest, around the working RTL and around the RTL of release 2.1 from
+the repository's history (``rtl/`` of commit 805dc77, with release 2.1's change folded in), and
+runs every plusargs entry on both. Each trace line also gives an order digest, which folds each
+record's lane and data without its edge. ``scripts/trace_compare.py`` then requires:
+
+* every run to pass the bench on the working RTL;
+* the same trace line (edges, refused cycles, records and digest) for each run that release 2.1's
+  RTL passes;
+* for each run that release 2.1's RTL fails, that each printed error is one of the two egress rules
+  (egress rate, bound after back-pressure), and that both send the same number of records in the
+  same order (order digest). The bench prints only the first 25 errors of a run, so later ones are
+  counted but not classified.
+
+Release 2.1's RTL has the egress fault that the egress rate rule finds: after back-pressure, a set
+that reaches the empty record buffer leaves one edge late. On the present RTL, eight runs give the
+same trace line as release 2.1's (workload, hazards, coalescer, clear_config, reset, malformed,
+model_cases, direction). The three random runs and two_column differ: release 2.1's RTL fails them
+with 26, 21, 15 and 96 errors of the egress rules alone (in the printed ones), and sends the same
+records in the same order, in other cycles (random seed 1 ends two edges earlier on the present
+RTL). The comparison therefore still holds the present RTL to release 2.1's in every cycle of the
+eight runs, and to its records and their order in the other four.
+
+``make trace-compare-fails`` requires the comparison to fail on three bad inputs: a copy of the RTL
+that admits primitives only up to seven live coalescer entries (``tests/cases/admit_seven.sed``),
+which must fail the coalescer run; the working traces with the order digest of random seed 1
+changed (``tests/cases/trace_reordered.sed``); and a reference log of two_column with one error of
+another rule (``tests/cases/trace_other_failure.sed``).
 
 ``make prove`` runs the occupancy proof of the specification (Occupancy proof) and fails unless every
 assertion of its five proofs is proven by k-induction and the cover is reached. ``make
 prove-fails`` requires bounded runs on copies of the RTL with 12 entries and with an admission of
 nine live entries to end in a counterexample to the insert assertion of ``hbin_coalescer.sv``. CI
-runs both and ``make trace-compare``. ``make trace-compare-fails`` was run once, on commit 6c926c7,
-where the coalescer run gave 450 refused cycles against 360.
+runs both, ``make trace-compare`` and ``make trace-compare-fails``. In the last, the coalescer run
+gives 450 refused cycles against 360.
 
 Not checked
 -----------
@@ -367,7 +407,9 @@ Not checked
   still pass.
 * The bank round trip of four cycles is seen only as equal port latency over all banks. The RTL
   assertion in each bank holds it exactly.
-* Latency is not bounded for sets that were held by ``rec_ready``.
+* Latency is not bounded for sets that were held by ``rec_ready``, except in the egress stall
+  sequence of ``+test=two_column``. The egress rate rule bounds the wait behind a stall in every
+  run, but not the number of sets that a stall leaves waiting.
 * ``scan_out`` and scan shift are not exercised by this testbench.
 * The data on a lane whose ``rec_valid`` is low is not defined by the interface and is not checked.
 * The bank clock gates, the reset of internal registers and the coalescer rule are checked only by
@@ -376,13 +418,16 @@ Not checked
 * The reset run puts no clear and no dropped primitive in flight at a reset edge, so the reset rule
   never sees ``slot_dropped``, ``mid_clear`` or the lanes' ``bank_clear`` set when a reset arrives.
   The units' own local reset flops have no reset and are not held by the rule.
+* The bench numbers primitive ids from 1 in each run, and no run accepts 8,192 packets, so id bits
+  13 to 23 are never set in a record. The egress unit testbench drives them on the egress's own
+  paths, but no test carries them from ``prim_data`` through the ingress, issue stage and lanes.
 * Simulation is two-state and without delays.
 
 Results
 -------
 
-Every run passes on the RTL, with ``make sim`` and with the bench check of the sign-off command, and
-the eleven runs take about 0.5 s of simulation together.
+Every run passes on the RTL, with ``make sim`` and with the bench check of the sign-off command
+(figures of ``make sim`` on the present RTL).
 
 ========================= ========= ============= ================ ================ ==========
 Run                       Packets   Record sets   Refused cycles   Largest latency  Result
@@ -392,12 +437,13 @@ Run                       Packets   Record sets   Refused cycles   Largest laten
 ``test=random,seed=2``    2,258     1,863         1,184            834              pass
 ``test=random,seed=3``    2,425     1,989         1,074            619              pass
 ``test=hazards``          1,621     880           0                8                pass
-``test=two_column``       232       218           67               10               pass
+``test=two_column``       904       890           75               10               pass
 ``test=coalescer``        7,592     7,391         360              9                pass
 ``test=clear_config``     631       418           8                9                pass
 ``test=reset``            1,333     909           207              26               pass
 ``test=malformed``        619       255           3                9                pass
-``test=model_cases``      515       360           25               8                pass
+``test=model_cases``      551       378           25               8                pass
+``test=direction``        1,001     591           66               239              pass
 ========================= ========= ============= ================ ================ ==========
 
 The workload gives ``prims_per_cycle`` 0.9728, ``record_cycles`` 10 and ``bank_spread_cycles`` 0
@@ -407,33 +453,30 @@ cycle that each of them costs.
 Coverage
 ~~~~~~~~
 
-The runs together reach 99.6% of the RTL's lines and 99.5% of its branches in the coverage check.
-The one branch not reached is ``if (same_word)`` in the coalescer, which would merge two inserts of
-one word in one slot. The issue stage sends a second insert only when the two level-1 columns of a
-footprint lie in different words, and both inserts carry the same row, so no packet sequence brings
+The runs together reach 99.6% of the RTL's lines (564 of 566) and 99.5% of its branches (219 of
+220) in the coverage check (``signoff run signoff/hbin.toml --only
+lock,design,bench,coverage,mutants`` on the present RTL). The one branch not reached is ``if
+(same_word)`` in the coalescer, which would merge two inserts of one word in one slot. The issue
+stage sends a second insert only when the two level-1 columns of a footprint lie in different
+words, and both inserts carry the same row, so no packet sequence brings
 two inserts of one word to a coalescer.
 
 Mutant check
 ~~~~~~~~~~~~
 
-In the mutant check on the RTL with 13-entry coalescers, 28 of the 30 mutants drawn over all
-modules are caught, against a bar of 26, and 18 of the 20 in control logic, against a bar of 14
-(``signoff run --only lock,design,bench,coverage,mutants`` on commit 6c926c7). The draw moved with
-the RTL. On release 1.1 the counts were 29 and 17, with survivors 26, 99, 100 and 106. Of these, the
-reset of lane 3's tag valid bits is now mutant 27, mutants 99 and 106 are the same changes as
-before, and mutant 100 is now a change in the coalescer's bound write that the coalescer run
-catches. The new survivor 14 stops mid bank 0's coalescer from finding the live entry of an
-insert's word, so every insert takes a new entry and the coalescer fills faster, within the bound
-that the reservation assumes. No bench run changes a record with it, and the coalescer rule check
-catches it (``make coalescer-check-fails``). Mutants 27 and 106 leave a register out of reset, which no record
-shows, and are caught by the reset rule check: ``make reset-check-fails`` applies both to one copy
-of the RTL and requires the check to name both registers, on every landing. Mutant 99, which holds
-fine bank 10's gate enable at 1, is caught by the clock gate check in the same way (``make
-gate-check-fails``). These four survive the mutant check because it runs the bench alone.
+The mutant check on the present RTL catches 27 of the 30 mutants drawn over all modules (90%,
+against a bar of 85%) and 18 of the 20 in control logic (90%, against 70%), in the same run as the
+coverage figures above. The survivors are mutants 8, 14, 26, 99 and 106. None changes a record or a
+refused cycle of a bench run, and each is caught by a test outside the bench, whose failure test
+plants it and runs in CI on every landing:
 
 ======= ================================= ========================================== ===================
 Mutant  Change                            Why no record shows it                     Status
 ======= ================================= ========================================== ===================
+8       bit 53 of lane 2 of the egress's  The bench numbers primitive ids from 1    caught by the
+        bypass register stuck at 0        and no run accepts 8,192 packets, so id    egress unit
+                                          bit 13 is never set in any record of the   testbench
+                                          bench.
 14      mid bank 0's coalescer never      Each insert takes a new entry, and each    caught by the
         matches a live entry on insert    entry drains as a request of its own,      coalescer rule check
                                           which the bank merges as it would one
@@ -444,7 +487,7 @@ Mutant  Change                            Why no record shows it                
                                           word would OR their bounds and could
                                           change a record, but no bench run brings
                                           one onto such a pair.
-27      lane 3's tag valid bits not       The tag pipe keeps shifting through the    caught by the reset
+26      lane 3's tag valid bits not       The tag pipe keeps shifting through the    caught by the reset
         reset                             local reset, so at most four stale valid   rule check
                                           bits leave it, the last at edge r + 6.
                                           The lane's return register drops those
@@ -472,6 +515,19 @@ Mutant  Change                            Why no record shows it                
                                           reset and the copy falls to 0.
 ======= ================================= ========================================== ===================
 
+
+========= ===================================================== =====================================
+Survivor  Planted by                                            Failure test
+========= ===================================================== =====================================
+8         ``tests/cases/egress_bypass_bit.sed``                 ``make unit-egress-fails``
+14        ``tests/cases/coalescer_no_merge.sed``                ``make coalescer-check-fails``
+26, 106   ``tests/cases/reset_missing.sed``                     ``make reset-check-fails``
+99        ``tests/cases/gate_always_open.sed`` (every bank)     ``make gate-check-fails``
+========= ===================================================== =====================================
+
+The bench reads only the ports and the sign-off command runs only the bench, so these tests do not
+count in its figures.
+
 Release 1.1's survivor 100 kept the old bound of the even half when free entry 15 of mid bank 0 was
 written. At the new depth the same change falls on entry 12, the highest, and is not in the draw.
 The argument for it now rests on the occupancy proof. Entry 12 is written with its even half outside
@@ -485,8 +541,8 @@ Mutant 99 was applied by hand to a scratch copy of the RTL and built with the RT
 as in the mutant check. Each of the eleven runs of ``hbin_gate_tb`` failed at edge 9, the first
 cycle after reset in which fine bank 10 is idle, with ``clock gate of fine bank 10 enabled with no
 request, write, clear or reset pending``. ``hbin_tb`` alone passed every run on the same copy, and
-``hbin_gate_tb`` passed every run on the unchanged RTL. Mutants 27 and 106 (26 and 106 in release
-1.1's draw), applied as the mutant check states them, stop the reset run of ``hbin_gate_tb`` at edge 51, the first reset in traffic,
+``hbin_gate_tb`` passed every run on the unchanged RTL. Mutants 26 and 106, applied as the mutant
+check states them, stop the reset run of ``hbin_gate_tb`` at edge 51, the first reset in traffic,
 with ``hbin.g_lane[3].lane.tag_valid is 'he`` and ``hbin.level_select.prop_slot_valid is 'h1``.
 
 Each sequence added for the mutant check was first run against the surviving mutants applied by hand
@@ -531,30 +587,6 @@ and are kept with tag v2.1. On the present RTL the mutant check stands for them.
 A held column that takes the live lane's direction in place of the held one is not a useful
 mutant. The stage-1 register holds the same slot while the second column issues, so the live lane
 carries the same direction as the held register, and no bench can tell them apart.
-
-On release 3.0's RTL the sign-off command's coverage check gives 99.6% of lines (550 of 552) and
-99.5% of branches (213 of 214), and its mutant check catches 28 of 30 mutants and 18 of 20 in
-control logic (``signoff run signoff/hbin.toml --only lock,design,bench,coverage,mutants``, with
-the coarse store and lane return of release 3.0 before the lint cast of the return select). The
-four survivors are the faults that the rule checks' failure tests plant, and each of those tests
-runs on every landing:
-
-========= ===================================================== =================================
-Survivor  Fault                                                 Caught by (failure test)
-========= ===================================================== =================================
-14        mid bank 0's coalescer never finds the live entry of  coalescer rule check
-          an insert's word                                      (``coalescer_no_merge.sed``)
-26        lane 3's ``tag_valid`` left out of reset              reset rule check
-                                                                (``reset_missing.sed``)
-99        fine bank 10's clock gate enable stuck high           clock gate check
-                                                                (``gate_always_open.sed``, every
-                                                                bank's enable)
-106       ``level_select.prop_slot_valid`` left out of reset    reset rule check
-                                                                (``reset_missing.sed``)
-========= ===================================================== =================================
-
-The bench reads only the ports, and none of these faults changes a record or a refused cycle, so
-the rule checks are their tests. The sign-off command does not run them.
 
 Checks of the layout
 --------------------
