@@ -385,11 +385,26 @@ which must fail the coalescer run; the working traces with the order digest of r
 changed (``tests/cases/trace_reordered.sed``); and a reference log of two_column with one error of
 another rule (``tests/cases/trace_other_failure.sed``).
 
+``make unit-egress`` runs ``tests/unit/hbin_egress_tb.sv``, a testbench of the egress alone, with
+seeds 1 to 4 (about 60,000 edges each). It drives the slot pipe and the lane returns with random ids
+over all 24 bits, random fields on every lane, valid or not, and split pairs, keeps at most 128 or
+130 sets outstanding with a credit freed two edges after each transfer, and drives ``rec_ready``
+always high after a stall, with single low edges, long low stretches, toggling, and at random. It
+checks each set's lanes and data, their order, that a set holds while ``rec_ready`` is low, that
+``set_done`` follows each transfer by one edge, and the egress rate rule, and fails unless every
+pattern sent sets directly, through the bypass register and through the macro rows (it reads the
+egress's ``direct``, ``bypass_write`` and ``buffer_write`` to count them), and at least 200 bypass
+sets carried lane 2 with id bit 13 set. Every set has at least one valid lane, since the block never
+sends an empty slot to the egress. ``make unit-egress-fails`` requires it to fail on lane 2's record
+with bit 53 of lane 2 of the bypass register stuck at 0 (``tests/cases/egress_bypass_bit.sed``,
+mutant 8).
+
 ``make prove`` runs the occupancy proof of the specification (Occupancy proof) and fails unless every
 assertion of its five proofs is proven by k-induction and the cover is reached. ``make
 prove-fails`` requires bounded runs on copies of the RTL with 12 entries and with an admission of
 nine live entries to end in a counterexample to the insert assertion of ``hbin_coalescer.sv``. CI
-runs both, ``make trace-compare`` and ``make trace-compare-fails``. In the last, the coalescer run
+runs both, ``make trace-compare``, ``make trace-compare-fails``, ``make unit-egress`` and ``make
+unit-egress-fails``. In the last, the coalescer run
 gives 450 refused cycles against 360.
 
 Not checked

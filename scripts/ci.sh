@@ -47,6 +47,8 @@ step function "$signoff_cores" - "signoff run signoff/hbin.toml -j $signoff_core
 step xcheck-bad-input 4 - "make xcheck-fails"
 step trace-compare 4 - "make trace-compare"
 step trace-compare-bad-input 4 trace-compare "make trace-compare-fails"
+step unit-egress 4 - "make unit-egress"
+step unit-egress-bad-input 4 unit-egress "make unit-egress-fails"
 step reset-check-bad-input 4 - "make reset-check-fails"
 step coalescer-check-bad-input 4 - "make coalescer-check-fails"
 step gate-check-bad-input 4 - "make gate-check-fails"
