@@ -8,32 +8,33 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-The hand-off set comes from release 3.0, the 1.125 GHz grade with 13-entry coalescers, tag v3.0.
-Its database is the routed database of the last repair stage of run 20_release_3_0, built from commit
-04c4400, 6_2_eco.odb with sha256
-ec1a28a0a79f99a3f2ed5a5d26e4948318ff61d4817bea17d76e7e2a96674167. The sign-off command of that run
+The hand-off set comes from release 3.1, the 1.125 GHz grade with 13-entry coalescers.
+Its database is the routed database of the last repair stage of run 21_release_3_1, built from commit
+80c458e, 6_2_eco.odb with sha256
+e9c595810e25cddfc78f4ab3c1bd0da7fe23adfa055e21cac3acbf6eefbb942e. The sign-off command of that run
 ends in SIGNOFF PASS with 27 checks passed, and the die of 31,650.7 um2 lies inside the die-area
-goal of 31,500 to 31,800 um2. The release check of the sign-off command on that database, in the
-project's tree at commit 9e4c4c8, also ends in SIGNOFF PASS, with 29 checks passed.
+goal of 31,500 to 31,800 um2. The release check of the sign-off command has not been run on that
+database.
 
-Release 3.0 keeps release 2.1's outline, signal pins and supply pins, so a chip that placed release
-2.1 takes release 3.0 in its place. The run record of release 3.0 compares the hand-off sets of the
-two releases (Release 3.0 at 888 ps, Footprint). Their pin order files are equal line for line after
-the first line, which names the database, and their LEF views are equal outside the first line and
-the obstructions, which differ because the cells and wires inside changed. The chip still reads
-the timing models, parasitics and insertion delays of release 3.0.
+Release 3.1 keeps the outline, signal pins and supply pins of release 3.0, which are those of release
+2.1, so a chip that placed either release takes release 3.1 in its place. The run record of release
+3.0 compares the hand-off sets of releases 2.1 and 3.0 (Release 3.0 at 888 ps, Footprint). The set
+of release 3.1 was not compared file by file with that of release 3.0. Its LEF view has the outline
+given under Placement and 428 pins, the supply pins among them, and the hand-off check of run
+21_release_3_1 finds the pins of the west and east edges in the project's pin order. The chip reads
+the timing models, parasitics and insertion delays of release 3.1.
 
-In run 20_release_3_0 the sign-off command finds +2.8 ps of setup at SS and +4.5 ps of hold at FF,
-the latter on a path from a lane register into the write data of a record buffer macro (an
-estimate). It gives a mean clock arrival of 234.9 ps and a port register skew of 13.2 ps at SS, and
-the clock pin slew at TT is 40.1 ps at most, against the limit of 60 ps. The sign-off command times
-the block with the project's own constraints, so its slacks differ slightly from those of the
-hand-off reports under Port timing. The project's own clock tree check meets every one of its aims,
-for insertion delay (274.3 ps, aim 300 ps), skew (39.9 ps, aim 60 ps), port register skew (15.6 ps,
-aim 30 ps) and hold buffers (926, aim fewer than 1,000). The project's own input hold check finds
-7.42 ps of hold at FF from ``rec_ready`` in both modes, against its floor of 5 ps. Every figure
-below that comes from a run names it. They are figures of run 20_release_3_0 at 888 ps. Figures that
-rest on the macros' typical-only views are marked as estimates.
+In run 21_release_3_1 the sign-off command finds +4.9 ps of setup at SS and +3.6 ps of hold at FF,
+the latter on the scan link from a merge bound register of a fine bank into a lane bound register of
+the coarse store. It gives a mean clock arrival of 236.6 ps and a port register skew of 13.7 ps at
+SS, and the clock pin slew at TT is 41.0 ps at most, against the limit of 60 ps. The sign-off
+command times the block with the project's own constraints, so its slacks differ slightly from those
+of the hand-off reports under Port timing. The project's own clock tree check meets every one of its
+aims, for insertion delay (277.4 ps, aim 300 ps), skew (52.1 ps, aim 60 ps), port register skew
+(18.5 ps, aim 30 ps) and hold buffers (938, aim fewer than 1,000). The project's own input hold
+check finds 13.52 ps of hold at FF from ``prim_data[120]`` in both modes, against its floor of 5 ps.
+Every figure below that comes from a run names it. They are figures of run 21_release_3_1 at 888 ps.
+Figures that rest on the macros' typical-only views are marked as estimates.
 
 Hand-off set
 ------------
@@ -89,15 +90,15 @@ without derates.
 =================================== ================= ================= =================
 Insertion delay, rise and fall (ps) SS                FF                TT
 =================================== ================= ================= =================
-earliest register                   185.9, 191.6      125.5, 129.0      146.4, 150.7
-latest register                     250.9, 265.5      178.6, 190.0      203.1, 215.8
+earliest register                   184.5, 190.3      124.1, 127.5      145.3, 149.4
+latest register                     253.8, 268.4      180.2, 192.0      205.1, 218.3
 =================================== ================= ================= =================
 
-Figures of run 20_release_3_0.
+Figures of run 21_release_3_1.
 
-The port budgets of the SDC count from ``g_fine[3].bank.memory_data[10]$_DFF_P_/CLK``, whose clock
-arrives 218.8 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
-20_release_3_0).
+The port budgets of the SDC count from ``g_fine[2].bank.epoch[0]$_SDFF_PN0_/CLK``, whose clock
+arrives 225.2 ps after the edge at ``clk`` at SS (early arrival with the block's derates, run
+21_release_3_1).
 
 Port timing
 -----------
@@ -116,47 +117,49 @@ Ports                           Dir   Budget outside the block (func)    Load
 ``scan_out``                    out   40% of the period (2 ns in shift)  4 fF
 =============================== ===== ================================== =====
 
-The functional budgets stay the same in the shift mode. Each port meets one register inside the
-block with no logic between, except ``rec_ready``, which drives the load enables of the output and
-skid registers, and ``prim_data`` bits 127:126, whose packet-kind decode feeds the next state of
-``prim_ready``.
+The functional budgets stay the same in the shift mode, and so do the loads, except that the shift
+mode loads ``prim_ready`` with 4 fF. Each port meets one register inside the block with no logic
+between, with three exceptions. ``rec_ready`` drives the load enables of the output and skid
+registers. ``prim_valid`` and the packet-kind decode of ``prim_data`` bits 127:126 feed the next state
+of ``prim_ready``. Bits 39:31 of each record lane, which the record format fixes at zero, come from
+tie cells and meet no register.
 
 The timing models give these arcs against the edge at ``clk``. Setup and hold are the worst over
 the bits of each port, and clock to output is taken at 5.76 fF. Bits 125:124 of ``prim_data``, which
-the block ignores, have no arc.
+the block ignores, and the tied bits of ``rec_data`` have no arc.
 
 =============================== ============== ============== ============== ==============
 Port (ps)                       Setup SS       Hold SS        Setup FF       Hold FF
 =============================== ============== ============== ============== ==============
-``prim_data``                   127            159            33             117
-``prim_valid``                  123            120            24             108
-``rst_n``                       -77            117            -80            106
-``rec_ready``                   115            145            59             119
-``scan_en``                     1,558          146            1,141          115
-``scan_in``                     -53            142            -71            115
+``prim_data``                   116            143            23             113
+``prim_valid``                  64             114            -15            106
+``rst_n``                       -78            119            -82            109
+``rec_ready``                   123            127            73             106
+``scan_en``                     1,689          125            1,215          105
+``scan_in``                     -46            137            -68            109
 =============================== ============== ============== ============== ==============
 
 =============================== ============== ==============
 Clock to output (ps)            SS             FF
 =============================== ============== ==============
-``prim_ready``                  418            245
-``rec_valid``                   439            257
-``rec_data``                    458            258
-``scan_out``                    531            310
+``prim_ready``                  424            248
+``rec_valid``                   434            255
+``rec_data``                    444            256
+``scan_out``                    534            319
 =============================== ============== ==============
 
-Figures of run 20_release_3_0.
+Figures of run 21_release_3_1.
 
 On the extracted database, in one session per mode and corner, the block meets its budgets.
 
 =========== ================== ================== ================== ==================
 Mode        Setup SS (ps)      Hold SS (ps)       Setup FF (ps)      Hold FF (ps)
 =========== ================== ================== ================== ==================
-func        +2.8               +30.0              +182.2             +4.5
-shift       +1,065.4           +30.0              +1,589.0           +4.5
+func        +4.9               +37.9              +166.4             +3.6
+shift       +921.1             +37.9              +1,508.9           +3.6
 =========== ================== ================== ================== ==================
 
-Figures of run 20_release_3_0. Paths that start or end at a macro rest on its typical-only view
+Figures of run 21_release_3_1. Paths that start or end at a macro rest on its typical-only view
 with 10% derate on its delays and on its setup and hold checks, so their slacks are estimates.
 
 Reset
@@ -261,7 +264,7 @@ The block has one supply pair, VDD and VSS at 0.7 V. Its supply pins are the M9 
 1.6 um wide and running the height of the core, in pairs repeating every 21.6 um. Measured from the
 west edge of the outline, the VSS straps are centred at 6.16 + 21.6 k um and the VDD straps at
 9.36 + 21.6 k um, for k from 0 to 9, on the outline of 217.890 x 145.260 um with the core 2.16 um
-inside it (run 20_release_3_0). M8 straps of the same width and pitch run beneath them from west to
+inside it (run 21_release_3_1). M8 straps of the same width and pitch run beneath them from west to
 east. The chip's M9 grid joins the block on these straps at the same pitch and offset. Inside, the
 grid runs down through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps over each
 macro join the macro's M4 supply pins.
@@ -270,11 +273,11 @@ The block is budgeted 2% of the supply, 14 mV, of static drop on each rail, meas
 pins. The drop of the chip's grid adds to it, so the chip keeps its own share apart.
 
 =========================================== ======================================================
-Figure                                      Run 20_release_3_0
+Figure                                      Run 21_release_3_1
 =========================================== ======================================================
-static drop from the M9 pins, estimate      VDD 1.55% (10.8 mV), VSS 1.49% (10.5 mV)
-power on the throughput workload at TT,     95.7 mW a copy at 888 ps, of which macros 70.3 mW and
-estimate                                    leakage 2.95 mW, and 766 mW for eight copies
+static drop from the M9 pins, estimate      VDD 1.54% (10.8 mV), VSS 1.49% (10.4 mV)
+power on the throughput workload at TT,     96.0 mW a copy at 888 ps, of which macros 70.3 mW and
+estimate                                    leakage 2.95 mW, and 768 mW for eight copies
 leakage in the timing models                SS 3.49 mW, FF 2.90 mW, TT 2.93 mW
 =========================================== ======================================================
 
@@ -290,28 +293,29 @@ the true data.
 =========== =========== ==================================================
 Chains      Flops       ``scan_out[i]`` gives the data of ``scan_in[i]``
 =========== =========== ==================================================
-0 to 10     799 each    inverted
-11 to 15    798 each    true
+0 to 7      808 each    true
+8 to 15     807 each    inverted
 =========== =========== ==================================================
 
-Figures of run 20_release_3_0, 12,779 scan flops in all. The project's own scan shift check traced
+Figures of run 21_release_3_1, 12,920 scan flops in all. The project's own scan shift check traced
 the chains in the netlist of the database and shifted them in simulation with this polarity.
 
-``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,558 ps at SS is more than a
+``scan_en`` fans out to every scan flop and clock gate. Its setup of 1,689 ps at SS is more than a
 functional cycle, so it changes only while the clock runs at the shift period, and the chip holds it
-low in the functional mode. Its hold is 146 ps at SS and 115 ps at FF (run 20_release_3_0).
+low in the functional mode. Its hold is 125 ps at SS and 105 ps at FF (run 21_release_3_1).
 
 What was run
 ------------
 
-The hand-off set was written by ``make signoff`` in run 20_release_3_0 on a clean clone of commit
-04c4400, from the database of its second repair stage. The run was stopped once after its detailed
-route and resumed in the same clone (Release 3.0 at 888 ps). The check that ``make handoff-check``
-runs passed on the set in that run. For these notes, OpenROAD read back the set's LEF and its three
-timing models without error, and the insertion delays, port arcs and leakage above were read from
-those timing models. The reference register's clock arrival was read in an OpenROAD session on the
-database with its SPEF and ``hbin_func.sdc`` at SS, which gave the same worst setup and hold slacks
-as ``hbin_func_ss.rpt``. The scan chains were traced again in ``hbin.v``, with the same lengths and
-no inverter on a link. The database was not extracted again to compare the SPEF. The set has not
-been read by a chip-level flow, no copy has been placed or routed at chip level, and the chip's grid
-and drop have not been analysed with the block.
+The hand-off set was written by ``make signoff`` in run 21_release_3_1 on a clean clone of commit
+80c458e, from the database of its second repair stage. The check that ``make handoff-check`` runs
+passed on the set in that run. The figures of the sign-off command above were read from its report
+of that run, and those of the project's own checks from the run's log. For these notes, OpenROAD
+read back the set's LEF and its three timing models without error, and the insertion delays, port
+arcs and leakage above were read from those timing models. The reference register's clock arrival
+was read in an OpenROAD session on the database with its SPEF and ``hbin_func.sdc`` at SS, which
+gave the same worst setup and hold slacks as ``hbin_func_ss.rpt``. The scan chains and the cells
+that meet each port were traced again in ``hbin.v``, the chains with the same lengths and no
+inverter on a link. The database was not extracted again to compare the SPEF. The set has not been
+read by a chip-level flow, no copy has been placed or routed at chip level, and the chip's grid and
+drop have not been analysed with the block.
