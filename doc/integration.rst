@@ -8,13 +8,13 @@ and feeding its tile-list writer. This manual gives what the chip needs to place
 power, test and time the copies. The port behaviour is in the interface specification (Interface)
 and the design in the specification (Hierarchical binning unit).
 
-The hand-off set comes from release 3.1, the 1.125 GHz grade with 13-entry coalescers.
+The hand-off set comes from release 3.1, the 1.125 GHz grade with 13-entry coalescers, tag v3.1.
 Its database is the routed database of the last repair stage of run 21_release_3_1, built from commit
 80c458e, 6_2_eco.odb with sha256
 e9c595810e25cddfc78f4ab3c1bd0da7fe23adfa055e21cac3acbf6eefbb942e. The sign-off command of that run
 ends in SIGNOFF PASS with 27 checks passed, and the die of 31,650.7 um2 lies inside the die-area
-goal of 31,500 to 31,800 um2. The release check of the sign-off command has not been run on that
-database.
+goal of 31,500 to 31,800 um2. The release check of the sign-off command on that database, in the
+project's tree at commit e37fff3, also ends in SIGNOFF PASS, with 29 checks passed.
 
 Release 3.1 keeps the outline, signal pins and supply pins of release 3.0, which are those of release
 2.1, so a chip that placed either release takes release 3.1 in its place. The run record of release

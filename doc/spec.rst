@@ -4,8 +4,8 @@ Hierarchical binning unit
 The hierarchical binning unit ``hbin`` keeps a conservative depth bound for every tile of its
 2048 x 2048-pixel region at four tile levels, and sends one append record for every tile update to
 the tile-list writer. A GPU carries eight of these units, one per raster engine. The unit is one flat
-block in ASAP7 with one clock at 888 ps (1.125 GHz), 22 fakeregfile macros and about 64,000
-standard cells. The ports, packet and record formats, handshakes and the reset sequence are given in
+block in ASAP7 with one clock at 888 ps (1.125 GHz), 22 fakeregfile macros and 60,245 standard
+cells after synthesis (release 3.1, run ``21_release_3_1``). The ports, packet and record formats, handshakes and the reset sequence are given in
 the interface specification (Interface). This document covers the design behind them.
 
 Data flows from west to east. A primitive enters on the west edge, passes the ingress register, the

@@ -664,48 +664,40 @@ every path is timed flat by the sign-off command.
 CI time
 -------
 
-In a clean run of ``.ci/run`` on commit 90303f3, in which ``make ci`` ran its 21 steps one after
-the other, CI took 32 min 20 s. The times below come from that run. Other jobs shared the 15-core
-machine, at a mean load of 6.4 over the run.
-
-=============================== ========
-Step                            Time (s)
-=============================== ========
-``function``                    191
-``place``                       586
-``early``                       66
-``floorplan``                   8
-``floorplan-bad-input``         under 1
-``vt-share``                    1
-``vt-share-bad-input``          2
-``xcheck``                      16
-``xcheck-bad-input``            107
-``scan-shift``                  146
-``scan-shift-bad-input``        143
-``handoff-bad-input``           4
-``gate-check``                  95
-``gate-check-bad-input``        104
-``reset-check``                 under 1
-``reset-check-bad-input``       120
-``coalescer-check``             under 1
-``coalescer-check-bad-input``   109
-``prove``                       15
-``prove-bad-input``             17
-``trace-compare``               210
-total                           1,940
-=============================== ========
-
 ``scripts/ci.sh`` starts each step once the steps that it depends on have ended and the threads
 that its tools are pinned to fit within ``CI_CORES`` (12 unless set). Steps that share a build
 folder or a make target run in turn. Each step's log is kept in ``build/ci`` and printed when the
-step ends, and a table of start, wall and CPU times closes the run. The placement and the two scan
-shift steps after it form the longest chain, 875 s of the sequential run. A clean run of
-``.ci/run`` on commit d2736c7, which differs from 90303f3 in documents only, with this
-``scripts/ci.sh`` in place of the sequential one, took 15 min 23 s at a mean load of 11.6. Its
-``eco-function`` step failed at once, since that commit has no ``make eco-source``.
+step ends, and a table of start, wall and CPU times closes the run.
 
-With the two release 2.1 steps added, a clean run of ``.ci/run`` on commit d6fae76 passed all 23
-steps in 22 min 41 s (1,361 s) on 12 cores. A detailed route of 8 threads ran beside it for the
-whole run, and its placement step took 664 s against 586 s in the sequential run. The release 2.1
-steps took 131 s (``eco-function``) and 386 s (``eco-bench-bad-input``), and the longest chain,
-placement and the two scan shift steps, ended at 934 s.
+A clean run of ``.ci/run`` on commit 23cbab2, with an empty home folder and ``CI_CORES=6``, passed
+all 24 steps in 2,139 s, beside a flow run of 8 threads. The times below come from that run. With
+six cores the function step waits for the placement, and the two together form the longest chain.
+
+=============================== ========== ========
+Step                            Start (s)  Wall (s)
+=============================== ========== ========
+``place``                       0          698
+``function``                    698        640
+``early``                       698        154
+``floorplan``                   698        9
+``handoff-bad-input``           698        3
+``floorplan-bad-input``         701        1
+``vt-share``                    852        2
+``vt-share-bad-input``          854        1
+``xcheck-bad-input``            855        123
+``trace-compare``               978        256
+``trace-compare-bad-input``     1,234      127
+``scan-shift``                  1,361      111
+``scan-shift-bad-input``        1,472      127
+``xcheck``                      1,599      16
+``unit-egress``                 1,599      10
+``unit-egress-bad-input``       1,609      8
+``reset-check-bad-input``       1,617      121
+``coalescer-check-bad-input``   1,738      124
+``gate-check-bad-input``        1,862      121
+``gate-check``                  1,983      125
+``reset-check``                 2,108      1
+``coalescer-check``             2,109      under 1
+``prove-bad-input``             2,109      16
+``prove``                       2,125      14
+=============================== ========== ========

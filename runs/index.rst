@@ -24,13 +24,13 @@ stages at commit b5051f1, with each route attempt checked afterwards, on a build
 again in ``make signoff`` on a clean clone; its verdict is the release check of the ECO
 configuration on that database. Run 18 is release 2.1's routed database of run 17 timed at 888 ps
 by STA alone, with the two placement trials of release 3.0's first flow on one floorplan; its hold
-column is run 17's. Run 19 is release 3.0's first flow in the working build, and run 20 is ``make
-signoff`` at 888 ps on a clean clone into an empty build folder.
+column is run 17's. Run 19 is release 3.0's first flow in the working build, and runs 20 and 21
+are ``make signoff`` at 888 ps on clean clones into empty build folders.
 
 Before the clock tree, setup slack is at SS with 5% derates, 28 ps of uncertainty and ideal clocks.
 For the runs that reach sign-off, setup slack (SS) and hold slack (FF) are the sign-off command's,
 on extracted wires with propagated clocks. Area is the design area that OpenROAD reports less the
-6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09, 11, 13, 19 and 20 it is the
+6,086 um2 of macros, so taps are included and fill is not. For runs 07, 09, 11, 13, 19, 20 and 21 it is the
 sign-off command's cell area. DRC is the sign-off command's count.
 
 =========================== =========== ========= ========== ====== ========== ===== ==========
@@ -73,10 +73,12 @@ Run                         Stage       WNS (ps)  TNS (ps)   Hold   Overflow   D
                             failed
 ``20_release_3_0``          release,    +2.8      0          +4.5   0          0     9,505
                             passed
+``21_release_3_1``          release,    +4.9      0          +3.6   0          0     9,688
+                            passed
 =========================== =========== ========= ========== ====== ========== ===== ==========
 
-The sign-off figures of run ``20_release_3_0`` are in ``signoff.csv``, written by ``signoff run
+The sign-off figures of run ``21_release_3_1`` are in ``signoff.csv``, written by ``signoff run
 --record``. ``hbin_placed.png`` is the placed layout of run ``02_issue_from_flops`` and
-``hbin_routed.png`` the routed layout of run ``20_release_3_0`` (cells, flops, macros, the M9
+``hbin_routed.png`` the routed layout of run ``21_release_3_1`` (cells, flops, macros, the M9
 supply straps and the pins; fill left out). ``hbin_eco_routed.png`` is release 2.1's routed layout
 of run ``17_release_2_1_check``, drawn the same way with the cells of both ECO stages in green.

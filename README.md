@@ -5,53 +5,53 @@ conservative depth bound for every tile of a 2048 x 2048-pixel region at four ti
 and 512 px, and the whole region), takes one primitive per cycle on a 128-bit valid/ready bus and
 sends up to four 64-bit append records per cycle to the tile-list writer. It is one flat block in
 ASAP7 with 22 fakeregfile macros: 16 fine-level bound banks, two mid-level banks and a four-macro
-record buffer. Release 3.0 is the 1.125 GHz speed grade (888 ps), built again from RTL with release
-2.1's function on release 2.1's outline and pins. A part that meets 888 ps also meets the 941 ps
-of the specification's ceiling, so release 3.0 replaces release 2.1.
+record buffer. Release 3.1 is the 1.125 GHz speed grade (888 ps), built from RTL on release 2.1's
+outline and pins. It mends two faults of release 3.0: a record set could leave one cycle late after
+back-pressure, against the 10-cycle bound, and the macros' setup and hold checks lacked the 10%
+derate that the specification states. A part that meets 888 ps also meets the 941 ps of the
+specification's ceiling, so release 3.1 replaces releases 3.0 and 2.1.
 
-![Release 3.0's routed layout, run 20_release_3_0](runs/hbin_routed.png)
+![Release 3.1's routed layout, run 21_release_3_1](runs/hbin_routed.png)
 
-`make signoff` on a clean clone of commit 04c4400, into an empty build folder, built release 3.0 to
-GDS and its hand-off set (run `20_release_3_0`; the run was stopped once after its detailed route
-and resumed, as its record says). It ended with status 0: `SIGNOFF PASS` from the sign-off command
-(27 checks passed), the project's own checks 6 of 6, the hand-off check, and the input hold
-check's failure test. In the project's tree, on that database, the release check ended in
+`make signoff` on a clean clone of commit 80c458e, into an empty build folder, built release 3.1 to
+GDS and its hand-off set (run `21_release_3_1`). It ended with status 0: `SIGNOFF PASS` from the
+sign-off command (27 checks passed), the project's own checks 6 of 6, the hand-off check, and the
+input hold check's failure test. In the project's tree, on that database, the release check ended in
 
     SIGNOFF PASS hbin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 3.0's database has sha256
-`ec1a28a0a79f99a3f2ed5a5d26e4948318ff61d4817bea17d76e7e2a96674167`. The release check ran from commit 9e4c4c8, whose
-`runs/signoff.csv` holds run 20's figures, in 810 s on 12 cores, with the lock comparison (3 of 3)
-and the record check (17 of 17) among its passes. Release 3.0 is the annotated tag `v3.0`, on the
-commit that records run 20.
+Release 3.1's database has sha256
+`e9c595810e25cddfc78f4ab3c1bd0da7fe23adfa055e21cac3acbf6eefbb942e`. The release check ran from
+commit e37fff3, whose `runs/signoff.csv` holds run 21's figures, in 724 s on 12 cores, with the
+lock comparison (3 of 3) and the record check (17 of 17) among its passes. Release 3.1 is the
+annotated tag `v3.1`, on the commit that records run 21.
 
 ## Targets
 
-Figures of run `20_release_3_0`, beside release 2.1's (run `17_release_2_1_check` at 941 ps, and its
-database timed at 888 ps in run `18_release_2_1_at_888`). Power, IR drop and the paths through the
-macros rest on the macros' typical-only views and are estimates.
+Figures of run `21_release_3_1`, beside release 3.0's (run `20_release_3_0`). Power, IR drop and the
+paths through the macros rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Release 3.0 (run 20) | Release 2.1 | Source |
+| Target | Limit | Release 3.1 (run 21) | Release 3.0 (run 20) | Source |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, setup slack | 888 ps (the grade), ceiling 941 ps | +2.8 ps functional, +1,067.0 ps shift | -50.7 ps at 888 ps (489 endpoints), +2.3 ps at 941 ps | sign-off |
-| Hold, FF, both modes | no negative slack | +4.5 ps | +4.5 ps | sign-off |
-| Hold from every input port, FF, both modes | at least 5 ps | +7.42 ps | +9.38 ps | own input hold check |
-| Port budgets | locked budgets in both modes | met; port register skew 13.2 ps at SS (bar 44.4 ps) | met | sign-off |
-| Clock pin slew, TT | at most 60 ps | 40.1 ps | 47.6 ps | sign-off |
-| Clock insertion, skew, port register skew, SS | aims 300, 60, 30 ps | 274.3, 39.9, 15.6 ps | 273.3, 56.9, 20.0 ps | own clock tree check |
-| Hold buffers | aim under 1,000 | 926 | 920 | own clock tree check |
+| Clock, SS 0.63 V 100 C, setup slack | 888 ps (the grade), ceiling 941 ps | +4.9 ps functional, +928.2 ps shift | +2.8 ps, +1,067.0 ps | sign-off |
+| Hold, FF, both modes | no negative slack | +3.6 ps, with 55 ps macro checks | +4.5 ps, with 50 ps macro checks | sign-off |
+| Hold from every input port, FF, both modes | at least 5 ps | +13.52 ps | +7.42 ps | own input hold check |
+| Port budgets | locked budgets in both modes | met; port register skew 13.7 ps at SS (bar 44.4 ps) | met | sign-off |
+| Clock pin slew, TT | at most 60 ps | 41.0 ps | 40.1 ps | sign-off |
+| Clock insertion, skew, port register skew, SS | aims 300, 60, 30 ps | 277.4, 52.1, 18.5 ps | 274.3, 39.9, 15.6 ps | own clock tree check |
+| Hold buffers | aim under 1,000 | 938 | 926 | own clock tree check |
 | Sustained rate | at least 0.9 primitives per cycle | 0.973 | 0.973 | bench `+test=workload` |
-| Record latency | at most 10 cycles | 10 | 10 | bench `+test=workload` |
+| Record latency | at most 10 cycles | 10, and 10 after back-pressure in the egress stall sequence | 12 after back-pressure | bench `+test=workload`, `+test=two_column` |
 | Bank round trip, spread over banks | at most 6 cycles, equal | 4 cycles (RTL assertion), spread 0 | the same | bench `+test=workload` |
 | Die | 1.5:1, 31,500 to 31,800 um2 | 217.890 x 145.260 um, 31,650.7 um2, pins as release 2.1 | the same | sign-off goal, floorplan check |
-| Utilization, routed | 53% | 52.4% | 52.9% | sign-off, floorplan check |
-| SLVT share | at most 35% of cells | 12.5% | 11.8% | own check |
-| Cells | about 50,000 planned | 58,482 synthesized, 60,467 placed | 61,230, 62,542 | sign-off |
-| Power on the workload, TT | - | 95.7 mW at 888 ps (macros 70.3 mW, leakage 2.95 mW) | 92.8 mW at 941 ps | sign-off |
-| Static IR drop | 2% per rail | VDD 1.55%, VSS 1.49% | 1.47%, 1.42% | sign-off |
+| Utilization, routed | 53% | 53.0% | 52.4% | floorplan check |
+| SLVT share | at most 35% of cells | 12.1% | 12.5% | own check |
+| Cells | about 50,000 planned | 60,245 synthesized, 61,827 placed | 58,482, 60,467 | sign-off, own check |
+| Power on the workload, TT | - | 96.0 mW at 888 ps (macros 70.3 mW, leakage 2.95 mW) | 95.7 mW | sign-off |
+| Static IR drop | 2% per rail | VDD 1.54%, VSS 1.49% | 1.55%, 1.49% | sign-off |
 | DRC and LVS | clean | 0 router markers, 0 DRC; LVS by trace (the kit has no deck) | clean | sign-off, router report |
 | Coverage | 90% of lines and branches | 99.6% and 99.5% | 99.6% and 99.5% | sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% of 30, 90% of 20 in control logic | the same | sign-off |
+| Mutants | 85% of all, 70% of control | 90% of 30, 90% of 20 in control logic | 93.3%, 90% | sign-off |
 
 ## Building
 
@@ -66,7 +66,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make reset-check` | the reset rule on 154 internal registers, from the same top and build |
 | `make coalescer-check` | the coalescer rule (no two live entries of one word), from the same top and build |
 | `make prove` | the occupancy proof of the coalescer reservation (SymbiYosys, about 12 s) |
-| `make trace-compare` | every bench run on the working RTL and on release 2.1's, with the same refused cycles and records required |
+| `make trace-compare` | every bench run on the working RTL and on release 2.1's: the same refused cycles and records in the same cycles, or, in the runs where release 2.1's egress fault shows, the same records in the same order |
+| `make unit-egress` | the egress's own testbench, with ids over all 24 bits, through the direct, bypass and macro-row paths |
 | `make model` | the Murphi models of the propagation unit (needs the Debian package `rumur`; both pass, 42 s and 215 s on four threads) |
 | `make place` | synthesis, floorplan and global placement into `build/hbin/` |
 | `make route` | clock tree, hold repair in both modes, global and detailed routing |
@@ -78,16 +79,17 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make check-routed` | the project's own checks on the routed design |
 | `make ci` | the test command of every landing (below) |
 
-The flow runs on 8 threads. In run `20_release_3_0`, beside another flow run and CI, synthesis to
-the end of the detailed route took 52 minutes (the route 46 minutes in 24.5 GB), and the repair
-stages, the hand-off set, the sign-off run and the own checks another 41 minutes. A detailed route
+The flow runs on 8 threads. In run `21_release_3_1`, beside CI and a mutant check, synthesis to the
+end of the detailed route took 60 minutes (the route 44 minutes in 25.1 GB), and the repair stages,
+the hand-off set, the sign-off run and the own checks another 36 minutes. A detailed route
 takes up to 25 GB, so two at once do not fit in 48 GB.
 
 `make ci` runs `signoff run signoff/hbin.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement at 888 ps, `signoff run --early` on the placed database, and on the placed
 design the floorplan check, the SLVT share, the four-state reset check and the scan shift, the
 clock gate, reset and coalescer rule checks and the occupancy proof, each with its failure test on
-a bad input, the trace comparison with release 2.1 and the failure test of the hand-off check.
+a bad input, the trace comparison with release 2.1 and the egress's own testbench, each with its
+failure test, and the failure test of the hand-off check.
 Independent steps run side by side within `CI_CORES` (12 unless set), and the run ends with a
 table of step times and a line `ci: N passed, N failed`.
 
@@ -120,15 +122,17 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Open
 
-- Margins are thin at 888 ps: setup +2.8 ps at SS, on the stage-1 register's paths into the
-  coalescers' take and the mid request register, hold +4.5 ps at FF, and +7.42 ps from the input
-  ports against the bar of 5 ps. The launch clock of the worst paths arrives 30 to 60 ps after the
-  capture clock (run 18), and the tree was not tuned for that.
+- Margins are thin at 888 ps: setup +4.9 ps at SS, on the stage-1 register's paths into the mid
+  request register, and hold +3.6 ps at FF, on a scan link from a fine bank into the coarse store.
+  The launch clock of the worst setup paths arrives 30 to 60 ps after the capture clock (run 18),
+  and the tree was not tuned for that.
 - Placement regions that put each coalescer beside its mid bank were tried at placement and made
   the stage-1 register's paths longer (run 18); the coalescers stay where the placer puts them.
-- Mutant 14 of the draw (an insert that never finds its word's live entry) survives the mutant
-  check and is caught only by the coalescer rule check, mutants 26 and 106 only by the reset rule
-  check and 99 only by the clock gate check, which the sign-off command does not run.
+- Five mutants of the draw survive the mutant check, which runs the bench alone: 8 (a bit of the
+  egress's bypass register stuck at 0) is caught by the egress's own testbench, 14 by the coalescer
+  rule check, 26 and 106 by the reset rule check and 99 by the clock gate check.
+- The bench numbers primitive ids from 1 and no run reaches 8,192 packets, so id bits 13 to 23 are
+  never set in a record of the bench. Only the egress's own testbench drives them.
 - The input hold check's failure test holds the routed design to a floor of 100 ps, not a database
   with a real input hold miss.
 - The pin without access point that stopped the repair stage's route in runs 04 and 08 was not
@@ -139,13 +143,28 @@ Liberty, netlist and pin orders to one list. How the chip uses the set is in the
 
 ## Release notes
 
-Release 3.0 is built from commit 04c4400; the commits after it change only the documents, the run
-records and `runs/signoff.csv`. Changes since release 2.1, each with the class of run 18 that led
-to it. The changes were not measured one by one, and run 20 has no failing endpoint:
+Release 3.1 is built from commit 80c458e; the commits after it change the trace comparison, add the
+egress's own testbench and its CI steps, and change the documents, the run records and
+`runs/signoff.csv`. Changes since release 3.0 (run 20 to run 21):
+
+| Change | Reason and result |
+|---|---|
+| Egress: a bypass register takes a set that finds the record buffer empty and the read side with room | after back-pressure a set no longer leaves one cycle late; the bench's egress rate rule and egress stall sequence pass, where release 3.0's RTL fails the random runs and two_column |
+| 10% derate on the macros' setup and hold checks (`set_timing_derate -cell_check 1.10`, early and late) | the checks are 55 ps, as the specification's timing budget states; hold +3.6 ps after repair |
+| Trace comparison with release 2.1's RTL: cycle-exact where release 2.1 passes the bench, same records in the same order elsewhere | 8 runs equal, 4 with the same records in the same order |
+| Egress unit testbench | catches mutant 8, which the bench misses |
+
+Release 2.1's ECO scripts and patches, which releases 3.0 and 3.1 do not need, are kept in
+`archive/release_2_1_eco/`, outside the build and CI. They run at commit 15f7458 (tag `v2.1`).
+
+Release 3.0 is the annotated tag `v3.0` on commit 4361f9c, built from commit 04c4400; the commits
+after it change only the documents, the run records and `runs/signoff.csv`. Changes since release
+2.1, each with the class of run 18 that led to it. The changes were not measured one by one, and
+run 20 has no failing endpoint:
 
 | Change | Reason and result (run 18 to run 20, at 888 ps) |
 |---|---|
-| Release 2.1's change folded into `rtl/` and `tb/`; the ECO patches, their configuration and the functional and input hold ECO stages stay at tag `v2.1` | one RTL and one bench; every bench run gives release 2.1's refused cycles and records (`make trace-compare`) |
+| Release 2.1's change folded into `rtl/` and `tb/`; the ECO patches, their configuration and the functional and input hold ECO stages leave the build (kept in `archive/release_2_1_eco/`) | one RTL and one bench; every bench run gives release 2.1's refused cycles and records (`make trace-compare`) |
 | Functional clock at 888 ps from synthesis on, and a sign-off goal of `period_ns` at most 0.888 | 58,482 cells synthesized, against 61,230 |
 | Coarse store reads a lane's bound from its bound register one cycle after the widening | level select to propagation, 159 endpoints, worst -44.6 ps; the 17-way select leaves the path from the stage-1 register |
 | Lane return takes the far bound through a one-hot select decoded one stage early | lane return, 14 endpoints, worst -29.4 ps |
