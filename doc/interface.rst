@@ -197,7 +197,8 @@ primitives in flight would fill that space. A set that transfers at edge t frees
 Once the set at the head of the queue is due, that is once its transfer edge in the latency table
 below has come, a set leaves at every edge at which ``rec_ready`` is high, except at edges r + 1 to
 x + 1 of a reset. Back-pressure therefore delays the sets behind it only by the sets that it left
-waiting, and each edge at which no set is due removes one of them.
+waiting, and each edge at which no new set falls due, as after a cycle without an accepted
+primitive, removes one of them.
 
 Latency
 -------
